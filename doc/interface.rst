@@ -1,0 +1,309 @@
+Calvia-PPU interface
+====================
+
+The block has four interfaces and a test port. Three run on ``core_clk``
+(1.000 ns), the register port runs on ``cfg_clk`` (5.000 ns), and the two
+clocks are asynchronous. Every port is registered next to its pin, except
+``dec_ready``, which enables the two-entry decision output buffer directly.
+Every ready, valid and acknowledge output is low while its domain is in reset.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 200 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous assertion
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     -
+     - register port reset, active low, asynchronous assertion
+   * - ``smp_valid``
+     - in
+     - 1
+     - core_clk
+     - a beat of samples is offered
+   * - ``smp_ready``
+     - out
+     - 1
+     - core_clk
+     - the block takes the beat
+   * - ``smp_data``
+     - in
+     - 80
+     - core_clk
+     - eight 10-bit samples, sample 0 in bits 9:0
+   * - ``smp_first``
+     - in
+     - 1
+     - core_clk
+     - first beat of a CTU
+   * - ``smp_qp``
+     - in
+     - 7
+     - core_clk
+     - the CTU's QP, two's complement, -12 to 63, read with beat 0
+   * - ``dec_valid``
+     - out
+     - 1
+     - core_clk
+     - an issue or summary beat is offered
+   * - ``dec_ready``
+     - in
+     - 1
+     - core_clk
+     - the RDO engine takes it
+   * - ``dec_kind``
+     - out
+     - 2
+     - core_clk
+     - 0 issue, 1 summary cost, 2 summary QT choices
+   * - ``dec_node``
+     - out
+     - 7
+     - core_clk
+     - node index, 0 to 84 (0 in summary beats)
+   * - ``dec_mask``
+     - out
+     - 6
+     - core_clk
+     - options to evaluate: NS, QT, BH, BV, TH, TV in bits 0 to 5
+   * - ``dec_data``
+     - out
+     - 32
+     - core_clk
+     - parent's remaining budget, root cost or QT choices
+   * - ``cost_valid``
+     - in
+     - 1
+     - core_clk
+     - a cost is offered
+   * - ``cost_ready``
+     - out
+     - 1
+     - core_clk
+     - the block takes it
+   * - ``cost_node``
+     - in
+     - 7
+     - core_clk
+     - node of the cost, checked against the oldest outstanding issue
+   * - ``cost_value``
+     - in
+     - 32
+     - core_clk
+     - best cost over the issued options, unsigned, saturating
+   * - ``reg_req``
+     - in
+     - 1
+     - cfg_clk
+     - access request, held until ``reg_ack`` rises
+   * - ``reg_ack``
+     - out
+     - 1
+     - cfg_clk
+     - access done, held until ``reg_req`` falls
+   * - ``reg_we``
+     - in
+     - 1
+     - cfg_clk
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 12
+     - cfg_clk
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - cfg_clk
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - cfg_clk
+     - read data, valid while ``reg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - both
+     - test mode, bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - chain inputs, chain 15 on cfg_clk
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - chain outputs
+
+Sample input
+------------
+
+A beat transfers at a rising edge of ``core_clk`` with ``smp_valid`` and
+``smp_ready`` high. ``smp_ready`` is low during reset, while the block is
+disabled between CTUs, and while the next S0 set is still being read by the
+aggregation stage. A CTU whose first beat was taken is always taken whole,
+even if the block is disabled meanwhile. ``smp_first`` on any beat but beat 0,
+or missing on beat 0, sets the FRAMING error bit and changes nothing else.
+
+Decision output
+---------------
+
+A beat transfers at a rising edge with ``dec_valid`` and ``dec_ready`` high.
+The RDO engine may hold ``dec_ready`` low for any time. The block keeps the
+beat on the pins unchanged until it is taken, budget included, and never
+drops or repeats a beat.
+
+Cost return
+-----------
+
+A cost transfers at a rising edge with ``cost_valid`` and ``cost_ready``
+high. ``cost_ready`` is high whenever the core is out of reset. Costs must
+come in issue order, one for each issue, pruned nodes included. A cost whose
+``cost_node`` differs from the oldest outstanding issue is taken as that
+issue's cost and sets the COST_NODE error bit. A cost with no issue
+outstanding is dropped and sets COST_UNEXPECTED.
+
+Register port
+-------------
+
+The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` stable, the block raises ``reg_ack`` (with ``reg_rdata`` for a
+read), the requester drops ``reg_req`` and the block drops ``reg_ack``.
+``reg_ack`` falls only once the core has seen the request end, so a new
+request may follow as soon as ``reg_ack`` is low.
+
+Registers
+~~~~~~~~~
+
+Addresses count 32-bit words. Registers marked *idle* can be read or written
+only while CTRL.ENABLE is 0 and STATUS.IDLE is 1. Unused bits read zero.
+Addresses not listed read zero and ignore writes without an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - CTRL
+     - read/write, any time
+     - 0
+     - 0: ENABLE
+   * - 0x001
+     - STATUS
+     - read only, any time
+     - 1
+     - 0: IDLE, no CTU in any stage and no beat of a CTU taken
+   * - 0x002
+     - ERROR
+     - read, write 1 to clear, any time
+     - 0
+     - 0: ACCESS, 1: COST_UNEXPECTED, 2: COST_NODE, 3: FRAMING
+   * - 0x003
+     - CTU_COUNT
+     - read only, any time
+     - 0
+     - 15:0: CTUs whose second summary beat was loaded, wrapping
+   * - 0x004
+     - QP_THRESHOLD
+     - read/write, idle
+     - 0
+     - 6:0: signed band threshold
+   * - 0x005
+     - READBACK_SELECT
+     - read/write, idle
+     - 0
+     - 2:0: S0A, S0B, S1A, S1B, S2A, S2B for 0 to 5, nothing for 6 and 7
+   * - 0x008 + c
+     - ALLOWED[c], c = 0..7
+     - read/write, idle
+     - 0x3F
+     - 5:0: options allowed in class c
+   * - 0x010 + 4c + k
+     - SHIFT[c][k], c = 0..7, k = 0..2
+     - read/write, idle
+     - 0
+     - 5:0, 13:8, 21:16, 29:24: shifts of inputs 4k to 4k+3
+   * - 0x400 + 4w + q
+     - WEIGHT, w = 0..255, q = 0..3
+     - read/write, idle
+     - none
+     - bits 32q+31:32q of W word w
+   * - 0x800 + 4w + q
+     - READBACK, w = 0..255, q = 0..3
+     - read only, idle
+     - none
+     - bits 32q+31:32q of word w of the SRAM that READBACK_SELECT names
+
+Set ``A`` holds even CTUs counted from the last core reset, set ``B`` odd
+ones. The readback window shows the pyramid SRAMs as the last CTUs left them,
+which is for debug and test only. A write to it is ignored without an error.
+
+Colliding requests
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - configuration, weight or readback access while enabled or busy
+     - acknowledged, no effect, reads zero, ACCESS set
+   * - CTRL.ENABLE cleared during a CTU
+     - the CTU being ingested is taken whole; every stage drains; IDLE rises
+       after the last summary beat is loaded
+   * - ERROR write while a stage sets a bit in the same cycle
+     - the new error bit is set; clearing acts only on bits already set
+   * - cost for a node inside a pruned subtree
+     - accepted and dropped, no error
+   * - ``smp_first`` misplaced
+     - FRAMING set, framing by beat count unchanged
+   * - ``dec_ready`` low
+     - the beat on the pins is held with its budget; the walker stops when
+       the buffer is full
+   * - ``cost_valid`` low
+     - the walker stops once four issues are outstanding
+   * - ``core_rst_n`` during a register access
+     - an answered access stays answered with its data; an unanswered one is
+       performed after the reset
+   * - ``cfg_rst_n`` during a register access
+     - ``reg_ack`` falls; the access is performed once or not at all; held
+       address and data do not change
+   * - both resets together
+     - as each alone; an access that the core had not yet seen is dropped
+   * - ``core_rst_n`` in mid-traffic
+     - CTUs in flight and outstanding issues are lost; ``smp_ready``,
+       ``cost_ready`` and ``dec_valid`` fall at the assertion and stay low until
+       the synchronous reset ends

@@ -1,0 +1,422 @@
+Calvia-PPU specification
+========================
+
+Calvia-PPU predicts, for every quadtree node of a 128x128 luma CTU, which
+binary and ternary splits the RDO engine should evaluate. It then walks the
+tree together with the RDO engine and stops evaluating siblings once their
+running cost passes the cost of their parent. The block is one flat ASAP7
+hard macro, ``calvia_ppu``, on an L-shaped outline, clocked at 1.0 GHz. Eight
+copies sit in the transcoder, one per encoder core, between the core's sample
+fetch unit and its RDO engine.
+
+This document is the specification that the RTL, the reference model
+(``model/ppu_model.py``) and the testbench are written against. Port timing,
+registers and the outcome of colliding requests are in the interface
+description (Calvia-PPU interface, doc/interface.rst).
+
+Data flow
+---------
+
+A CTU enters as 2,048 beats of eight 10-bit samples. The block cuts it into
+256 8x8 blocks, computes a 128-bit record per block, aggregates the records
+into statistics for the 85 quadtree nodes of sizes 16 to 128, turns each
+node's statistics into twelve INT8 inputs, and runs a two-layer network per
+node that gives a six-bit split mask. The walker then issues the nodes to the
+RDO engine in pre-order and prunes with the costs that come back.
+
+Four stages work on four CTUs at once, linked by double-buffered SRAMs and
+mask tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - CTU
+     - reads
+     - writes
+     - cycle budget
+   * - ingest
+     - k
+     - samples
+     - S0 of set k mod 2
+     - 2,048
+   * - aggregate and normalize
+     - k-1
+     - S0, S1, S2 of its set
+     - S1, S2 of its set
+     - 2,000 at most
+   * - decide
+     - k-2
+     - S2 of its set, W
+     - mask table k mod 2
+     - 1,800 at most
+   * - walk
+     - k-3
+     - its mask table
+     - issues and summary
+     - paced by the RDO engine
+
+A stage starts when its input is complete and its output buffer is free, so a
+slow RDO engine stalls the walker, then decide, aggregate and finally
+``smp_ready``. With samples always valid and prompt costs the block takes one
+CTU every 2,048 cycles with no gap between CTUs.
+
+Samples and blocks
+------------------
+
+Beat ``b`` (0 to 2,047) of a CTU carries row ``b mod 8`` of block
+``b div 8``. Sample ``i`` of the beat (bits ``10i+9:10i`` of ``smp_data``) is
+column ``i`` of that row. Blocks are in Z-order: block ``k`` has its x
+position (in units of 8 samples, 0 to 15) in bits 0, 2, 4 and 6 of ``k`` and
+its y position in bits 1, 3, 5 and 7. ``smp_qp`` is read with beat 0 and
+``smp_first`` marks beat 0.
+
+The block counts beats itself. A CTU is always 2,048 beats, beat 0 always
+takes the QP, and a missing or misplaced ``smp_first`` only sets the FRAMING
+error bit.
+
+Block record
+------------
+
+For a block with samples ``x[r][c]`` (row ``r``, column ``c``, both 0 to 7),
+the feature lanes compute, exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - definition
+     - bits in the S0 word
+   * - SUM
+     - sum of ``x[r][c]`` (at most 65,472)
+     - 15:0
+   * - SSQ
+     - sum of ``x[r][c]`` squared (at most 66,977,856)
+     - 41:16
+   * - GH
+     - sum over r 0..7, c 0..6 of ``|x[r][c] - x[r][c+1]|``
+     - 57:42
+   * - GV
+     - sum over r 0..6, c 0..7 of ``|x[r][c] - x[r+1][c]|``
+     - 73:58
+   * - G45
+     - sum over r 0..6, c 0..6 of ``|x[r][c+1] - x[r+1][c]|``
+     - 89:74
+   * - G135
+     - sum over r 0..6, c 0..6 of ``|x[r][c] - x[r+1][c+1]|``
+     - 105:90
+
+Bits 127:106 are zero. Gradients never cross a block edge. Block ``k`` is
+written to S0 word ``k``.
+
+With ``LANES`` lanes, lane ``c`` takes columns ``c``, ``c + LANES`` and so on,
+so a beat takes ``8 / LANES`` cycles. The first synthesis settles
+``LANES = 8``, which is also the only value that meets the 2,048-cycle CTU
+time.
+
+Nodes
+-----
+
+The 85 nodes are numbered in pre-order (Z-scan). Node 0 is the 128x128 root.
+Its 64x64 children are nodes 1, 22, 43 and 64. A 64x64 node ``p`` has its
+32x32 children at ``p+1``, ``p+6``, ``p+11`` and ``p+16``, and a 32x32 node
+``q`` its 16x16 children at ``q+1`` to ``q+4``. Children follow Z-order
+(top left, top right, bottom left, bottom right). The size class of a node is
+0 for 128, 1 for 64, 2 for 32 and 3 for 16.
+
+The 21 nodes of size 32 and above each have a bit in the QT choice word of
+the summary. Bit 0 is the root, bit ``1 + 5i`` the i-th 64x64 node and bit
+``2 + 5i + j`` the j-th 32x32 node inside it.
+
+Node statistics
+---------------
+
+A node's SUM, SSQ, GH, GV, G45 and G135 are the sums of those of its blocks
+(no gradient is taken across block edges). SUM fits 24 bits, SSQ 34 bits and
+each gradient 24 bits. Node ``n`` takes S1 words ``2n`` and ``2n+1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 2n
+     - 23:0, 57:24
+     - SUM, SSQ
+   * - 2n+1
+     - 23:0, 47:24, 71:48, 95:72
+     - GH, GV, G45, G135
+
+Other bits are zero.
+
+Squared error and split errors
+------------------------------
+
+The squared error of a region with ``2^L`` samples is
+
+    SSE = SSQ - (SUM * SUM >> L)
+
+with the shift rounding down. It is never negative and fits 34 bits. The
+product is at most 48 bits (24 by 24), which one pipelined 24x24 squarer
+serves.
+
+The split errors of a node of size ``N`` of 32 or more come from a 4x4 grid of
+squares of size ``N/4``. Grid row ``i`` is the four squares at height ``i``
+and grid column ``j`` the four squares at ``j``, each with ``N*N/4`` samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - error
+     - parts
+   * - BH
+     - rows 0-1, rows 2-3
+   * - BV
+     - columns 0-1, columns 2-3
+   * - TH
+     - row 0, rows 1-2, row 3
+   * - TV
+     - column 0, columns 1-2, column 3
+
+Each error is the sum of its parts' SSE. A 16x16 node has only a 2x2 grid of
+8x8 blocks, because its ternary quarters lie inside blocks, so at 16x16 the
+ternary inputs repeat the binary ones: TH equals BH and TV equals BV. Since
+the parts' SSQ add up to the node's, every split error fits 34 bits.
+
+Node ``n`` takes S2 words ``3n`` (SSE in 33:0, BH in 67:34, BV in 101:68),
+``3n+1`` (TH in 33:0, TV in 67:34) and ``3n+2`` (the INT8 vector below).
+
+For example, a 16x16 node whose top two blocks are flat at 100 and whose
+bottom two are flat at 300 has SUM 51,200, SSQ 12,800,000 and SSE 2,560,000.
+Its BH and TH are 0 and its BV and TV are 2,560,000.
+
+Normalization
+-------------
+
+Each node gets twelve unsigned inputs ``x0`` to ``x11`` in the range 0 to
+127, from these raw values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - raw value
+   * - 0
+     - SSE
+   * - 1 to 4
+     - BH, BV, TH, TV
+   * - 5 to 8
+     - GH, GV, G45, G135
+   * - 9
+     - SUM
+   * - 10
+     - QP + 12 (0 to 75)
+   * - 11
+     - ``|GH - GV|``
+
+The shift ``s`` for input ``i`` comes from the SHIFT registers of the node's
+class, and
+
+    x = min(127, (v + R) >> s),  R = 2^(s-1) for s > 0, else 0
+
+which rounds half up and saturates. A class fixes the node size, so the
+division by the sample count that makes SSE, the gradients and SUM per-sample
+values is folded into the shift: with ``s = L + 3``, input 9 is the mean
+divided by 8. Shifts run from 0 to 63; any shift above 35 gives 0.
+
+The vector is written to S2 word ``3n+2``, input ``i`` in bits ``8i+7:8i``,
+bits 127:96 zero.
+
+Classes and weight sets
+-----------------------
+
+A node's class is ``2 * size class + band``, where ``band`` is 1 when the
+CTU's QP (signed) is at least QP_THRESHOLD (signed), else 0. Class ``c`` uses
+weight set ``c``, which takes words ``32c`` to ``32c+31`` of the weight SRAM W:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - contents
+   * - 32c + i, i = 0..11
+     - layer 1 weights of input i: byte j is ``w1[i][j]``
+   * - 32c + 12 + k, k = 0..5
+     - layer 2 weights of output k: byte j is ``w2[j][k]``
+   * - 32c + 18
+     - ``b1[0]`` to ``b1[7]``, 16 bits each, ``b1[j]`` in bits 16j+15:16j
+   * - 32c + 19
+     - ``b1[8]`` to ``b1[15]``, likewise
+   * - 32c + 20
+     - ``b2[0]`` to ``b2[5]`` in bits 95:0
+   * - 32c + 21
+     - layer 1 shift ``s1`` in bits 4:0, layer 2 shift ``s2`` in bits 12:8
+   * - 32c + 22..31
+     - not read
+
+Weights and biases are two's complement. Byte ``j`` is bits ``8j+7:8j``.
+
+Decision network
+----------------
+
+With ``rshr(a, s) = floor((a + R) / 2^s)``, ``R`` as above, and
+``sat(a) = min(127, max(-128, a))``:
+
+    h[j] = max(0, sat(rshr(b1[j] + sum over i of w1[i][j] * x[i], s1)))
+
+    o[k] = sat(rshr(b2[k] + sum over j of w2[j][k] * h[j], s2))
+
+for ``j`` 0 to 15 and ``k`` 0 to 5. Output ``k`` above zero sets bit ``k`` of
+the network mask.
+
+No accumulator can overflow 24 bits. Layer 1 sums twelve products of at most
+127 x 128 in magnitude and a 16-bit bias, at most 227,840. Layer 2 sums
+sixteen, at most 292,864. Both lie well inside 2^23. The rounded sum
+``a + R`` needs one bit more for shifts of 24 and above, and any shift of 24
+or above gives 0.
+
+The decide stage takes nodes grouped by class, largest first, and within a
+class in pre-order, so biases and shifts are read once per class.
+
+Masks
+-----
+
+Mask bits are NS (bit 0), QT (1), BH (2), BV (3), TH (4) and TV (5). The
+network mask is ANDed with ALLOWED of the node's class. If nothing is left the
+mask is ALLOWED itself, and if ALLOWED is zero the mask is NS alone. At 16x16
+the QT bit asks the RDO engine to try the 8x8 split.
+
+Node walker
+-----------
+
+The walker issues nodes in pre-order. A node whose mask has QT and whose size
+is above 16 *descends*: its four children follow it. Otherwise its next
+sibling follows, or the next sibling of the nearest ancestor that has one.
+
+The RDO engine returns one cost per issue, in issue order: the best cost over
+the options in the issued mask, 32-bit unsigned and saturating, or all ones
+when no option was allowed. A node that descends leaves out its quad split,
+which the walker evaluates itself. At 16x16 the 8x8 split is part of the
+returned cost.
+
+Final costs follow these rules:
+
+* A node that does not descend has its returned cost as its final cost.
+* A node that descends has its returned cost as its bound. Each child's final
+  cost is added, saturating, to the node's partial cost.
+* When the partial cost reaches the bound (``partial >= bound``), the node is
+  pruned. Its final cost is the bound, QT is not chosen and its remaining
+  children are not issued.
+* When all four children finish with the partial cost below the bound, the
+  final cost is the partial cost and QT is chosen.
+* A bound of all ones never prunes. QT is then chosen and the final cost is
+  the partial cost, which may itself saturate.
+
+A pruned node passes its bound, not the sum that pruned it, to its parent.
+For example, a 64x64 node with bound 1,000 has a first 32x32 child with bound
+300 whose 16x16 children return 100, 100, 50 and 900. The 32x32 child is
+pruned at the fourth with final cost 300, and the 64x64 node goes on with a
+partial cost of 300 and a remaining budget of 700.
+
+Up to four issues are outstanding. Issues run ahead of costs, so nodes inside
+a subtree that is pruned later may already be issued. Their costs are
+accepted and dropped.
+
+Each issue carries in ``dec_data`` its parent's remaining budget:
+``bound - partial`` of the parent, or all ones while the parent's bound is not
+back yet, when the parent's bound is all ones, and for the root.
+
+After the root's final cost, the walker sends two summary beats. The first
+has ``dec_kind = 1`` and the root's final cost in ``dec_data``. The second has
+``dec_kind = 2`` and the QT choice word in ``dec_data[20:0]``. ``dec_node``
+and ``dec_mask`` are zero in both, and bit 31:21 of the second are zero. A QT
+choice bit is set only for a node that descended and was not pruned. The next
+CTU's root is issued only after the second summary beat has been loaded.
+
+Cost-to-issue latency
+~~~~~~~~~~~~~~~~~~~~~
+
+A cost is taken at the rising edge at which ``cost_valid`` and ``cost_ready``
+are both high. An issue loaded into the decision output at edge ``e`` reflects
+every cost taken at edges up to ``e - 1`` and none taken later. With
+``dec_ready`` high the issue is on the pins from edge ``e``, so a cost on the
+pins in cycle ``t`` shapes the issues on the pins from cycle ``t + 2``. The
+latency is exactly two cycles. An issue held by backpressure keeps the budget
+it was loaded with.
+
+The loop is one cycle in the RTL. The cost is registered at the pin. In the
+next cycle every open level subtracts the cost from a precomputed threshold,
+selects its new budget on the prune outcomes of the levels below it, and the
+next issue and its budget are loaded into the decision register.
+
+Register port and configuration
+-------------------------------
+
+The registers live in the core_clk domain. A cfg_clk front end turns the
+four-phase handshake into a request level that crosses to the core through a
+two-flop synchronizer, and the core answers with a done level through another.
+Address, direction and write data are held in front-end registers from the
+start of a request to its end, so they cross as qualified data.
+
+Configuration, the weight window and the readback window can be accessed only
+while the block is disabled and idle. An access at any other time is
+acknowledged, has no effect, reads zero and sets the ACCESS error bit. The
+register map is in the interface description.
+
+A weight write is a read-modify-write of the 128-bit W word, because the SRAM
+has no bit mask.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and asserted asynchronously.
+Each goes to a reset synchronizer of its own domain. Its first two flops are
+cleared asynchronously and released through the clock; their output gates the
+domain's ready, valid and acknowledge outputs at once. Two more flops give the
+synchronous reset for the rest of the domain, so every register sees reset
+assert and release on a clock edge. The outputs stay gated until that
+synchronous reset has also ended. In scan mode (``scan_mode`` high) the pins
+drive both outputs directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``core_rst_n``
+     - 16 core_clk cycles
+     - every core_clk register, with all CTUs in flight and outstanding issues
+     - SRAM contents, the core side of the register handshake
+   * - ``cfg_rst_n``
+     - 4 cfg_clk cycles
+     - the front end's request level and acknowledge
+     - held address, direction and write data; the done synchronizer
+
+Both clocks must run while a reset is asserted. A register access that the
+core has already answered stays answered with its data through a core reset.
+One that the core has not yet performed is performed once the core reset ends,
+and done never rises during the core reset. A cfg reset drops the request
+level. The access is then performed once, if the core had already seen the
+request, or not at all, and a new request starts only once the core's done has
+fallen.
+
+The configuration registers take their reset values with the core reset, so
+the block comes out of reset disabled. The weights in W are kept.
+
+Clock gating and scan
+---------------------
+
+Clock gates (``ICG`` cells behind the ``ppu_clock_gate`` wrapper, test enable
+on ``scan_en``) serve each feature lane, the aggregation and normalization
+datapath, each group of four MACs, each mask table and the wide configuration
+registers. A gate's enable includes its domain's synchronous reset, so gated
+registers take their reset. The front end's held address and data are the
+exception, since they must keep their value through a cfg reset.
+
+Every register has a synchronous reset or none, because no ASAP7 scan flop
+has an asynchronous one. There are sixteen scan chains. Chains 0 to 14 hold
+the core_clk flops, balanced and stitched by location, and chain 15 the
+cfg_clk flops. No chain ends on a synchronizer's first stage.
