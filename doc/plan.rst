@@ -223,7 +223,7 @@ class, and
 which rounds half up and saturates. A class fixes the node size, so the
 division by the sample count that makes SSE, the gradients and SUM per-sample
 values is folded into the shift: with ``s = L + 3``, input 9 is the mean
-divided by 8. Shifts run from 0 to 63; any shift above 35 gives 0.
+divided by 8. Shifts run from 0 to 63; any shift of 35 or more gives 0.
 
 The vector is written to S2 word ``3n+2``, input ``i`` in bits ``8i+7:8i``,
 bits 127:96 zero.
@@ -249,7 +249,7 @@ weight set ``c``, which takes words ``32c`` to ``32c+31`` of the weight SRAM W:
    * - 32c + 19
      - ``b1[8]`` to ``b1[15]``, likewise
    * - 32c + 20
-     - ``b2[0]`` to ``b2[5]`` in bits 95:0
+     - ``b2[0]`` to ``b2[5]``, ``b2[k]`` in bits 16k+15:16k
    * - 32c + 21
      - layer 1 shift ``s1`` in bits 4:0, layer 2 shift ``s2`` in bits 12:8
    * - 32c + 22..31
@@ -319,9 +319,16 @@ For example, a 64x64 node with bound 1,000 has a first 32x32 child with bound
 pruned at the fourth with final cost 300, and the 64x64 node goes on with a
 partial cost of 300 and a remaining budget of 700.
 
-Up to four issues are outstanding. Issues run ahead of costs, so nodes inside
-a subtree that is pruned later may already be issued. Their costs are
-accepted and dropped.
+Up to four issues are outstanding. An issue is outstanding from the edge at
+which it is loaded into the decision output until its cost is taken. Issues
+run ahead of costs, so nodes inside a subtree that is pruned later may
+already be issued. Their costs are accepted and dropped. This holds across
+CTUs too: when the root is pruned, up to three issues of its subtree can
+still be outstanding after the summary beats, and their costs arrive, and are
+dropped, ahead of the next root's cost.
+
+The prune test runs when a child's final cost is added, so a node with a
+bound of 0 still issues its first child, with a budget of 0.
 
 Each issue carries in ``dec_data`` its parent's remaining budget:
 ``bound - partial`` of the parent, or all ones while the parent's bound is not
@@ -331,7 +338,8 @@ After the root's final cost, the walker sends two summary beats. The first
 has ``dec_kind = 1`` and the root's final cost in ``dec_data``. The second has
 ``dec_kind = 2`` and the QT choice word in ``dec_data[20:0]``. ``dec_node``
 and ``dec_mask`` are zero in both, and bit 31:21 of the second are zero. A QT
-choice bit is set only for a node that descended and was not pruned. The next
+choice bit is set for a node that descended and was not pruned. It records
+that node's own outcome, so it stays set when an ancestor is pruned later. The next
 CTU's root is issued only after the second summary beat has been loaded.
 
 Cost-to-issue latency
