@@ -211,7 +211,7 @@ Each node gets twelve unsigned inputs ``x0`` to ``x11`` in the range 0 to
    * - 9
      - SUM
    * - 10
-     - QP + 12 (0 to 75)
+     - QP + 12 (0 to 75), and 0 for a QP below -12
    * - 11
      - ``|GH - GV|``
 

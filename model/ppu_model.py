@@ -291,7 +291,7 @@ def raw_inputs(statistics, errors, qp):
         statistics.g45,
         statistics.g135,
         statistics.sum,
-        qp + 12,
+        max(0, qp + 12),
         abs(statistics.gh - statistics.gv),
     ]
 
@@ -440,8 +440,8 @@ def aggregate_ctu(beats, qp, configuration):
     """Block records, node statistics, errors, classes and INT8 inputs of a CTU."""
     if len(beats) != BEATS_PER_CTU:
         raise ValueError("a CTU is 2,048 beats")
-    if not -12 <= qp <= 63:
-        raise ValueError(f"QP {qp} out of range")
+    if not -64 <= qp <= 63:
+        raise ValueError(f"QP {qp} does not fit seven bits")
 
     records = [block_record(block_samples(beats, block)) for block in range(BLOCK_COUNT)]
     statistics = [node_statistics(records, node) for node in NODES]

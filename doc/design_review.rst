@@ -1,0 +1,149 @@
+Calvia-PPU design review
+========================
+
+The plan was reviewed before design work by engineers who had no part in it
+and who had only the requirements and the plan. Each finding below came with
+a concrete failing case. The plan was fixed, and the specification (Calvia-PPU
+specification) carries each fix. A second reading of the plan added findings
+S1 to S3, which were also confirmed against the plan and fixed in the
+specification.
+
+The last column names the test or run that covers the finding. Runs of the
+top-level testbench are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The CTU summary needs 53 bits (root cost and 21 QT choices) and the
+       decision port carries 45.
+     - serious
+     - Two summary beats told apart by ``dec_kind``: the root cost, then the
+       QT choices in ``dec_data[20:0]``.
+     - ``test=workload`` checks both beats of every CTU against the model
+   * - R2
+     - A registered ``dec_ready`` high in cycle 10 and low in cycle 11 makes
+       the walker drop node 6; the opposite pattern sends a node twice.
+     - serious
+     - ``dec_ready`` enables only a two-entry output buffer; the walker sees a
+       registered count of free entries.
+     - ``test=stalls``: ``dec_ready`` low for one cycle at every position of a
+       burst, and for random stretches
+   * - R3
+     - A QT-only 16x16 child returns all ones under a cost contract that
+       excludes the quad split, so its 32x32 parent is pruned although the
+       8x8 split is cheapest.
+     - serious
+     - The returned cost covers every option in the issued mask except the
+       quad split of a node that descends; at 16x16 it includes the 8x8 split.
+     - model self-check and ``test=prune`` (QT-only 16x16 under a QT-only
+       32x32 node)
+   * - R4
+     - A core reset during a register read clears done and the read data
+       while the cfg side has already sampled done, so the port acknowledges
+       zeros, or repeats the read, depending on phase.
+     - serious
+     - The core side of the handshake is not cleared by the core reset; done
+       never rises during it; an unanswered access is performed afterwards.
+     - ``test=reset_core`` and ``test=reset_cfg``: each reset in each cycle
+       of a read and a write, both cfg_clk phases
+   * - R5
+     - A port flop with a synchronous reset keeps ``smp_ready`` high after an
+       asynchronous reset assertion, so the fetch unit counts a beat that is
+       dropped; gated registers miss a synchronous reset.
+     - serious
+     - Every ready, valid and acknowledge output is ANDed with its domain's
+       asynchronously cleared synchronizer output; every clock gate's enable
+       includes the reset.
+     - reset runs at random phases in mid-traffic; four-state simulation of
+       the control outputs after reset
+   * - R6
+     - A clock tree built to 60 ps at TT reads about 87 ps at SS; an SRAM
+       clock pin on a BUFx4 leaf reads 81 ps at TT.
+     - serious
+     - The SDC limits clock-path slew to 80 ps and the tree is built to meet
+       it at SS, with a strong leaf buffer for each SRAM clock pin.
+     - clock-tree slew script on the final layout at every corner and mode
+       (not yet run: the design has not been through clock tree synthesis)
+   * - R7
+     - The walker, both mask tables and the port registers within 25 um of
+       the inner corner reach 60 to 70% local density.
+     - serious
+     - The mask tables move to the southeast quarter beside the network and
+       are read through prefetch registers.
+     - placed density around the inner corner in the first placement record
+   * - R8
+     - Layer 2's seventeen-operand sum and the input broadcast to 128 gate
+       loads do not fit one cycle at SS.
+     - serious
+     - Layer 2's tree is two stages, each MAC has a multiply stage and an
+       accumulate stage, and the input byte is registered beside each group of
+       four MACs.
+     - placed timing at SS with the network's worst paths in the first
+       placement record
+   * - R9
+     - The decide stage needs about 20 cycles a node because of the layer gap
+       and the bias and shift words.
+     - minor
+     - Nodes are taken grouped by class, with the class's biases and shifts in
+       registers.
+     - ``FIGURE ctu_cycles`` of ``test=workload``
+   * - R10
+     - A class that allows {QT, BH, BV} got NS when no output was above zero.
+     - minor
+     - Fall back to the allowed mask, and to NS only if it is empty.
+     - ``test=classes``
+   * - R11
+     - ``smp_qp[5:0]`` cannot carry a QP of -6.
+     - minor
+     - ``smp_qp[6:0]`` in two's complement with a signed band threshold.
+     - ``test=classes`` at QP -12 and 63 with a negative threshold
+   * - R12
+     - Three children of 0x6000_0000 under a QT-only 64x64 node saturate the
+       partial cost and the fourth child was pruned.
+     - minor
+     - A bound of all ones never prunes, and QT is then chosen.
+     - ``test=prune``
+   * - R13
+     - Notch pins spread 40 um along each edge put the loop across 80 um.
+     - minor
+     - Both pin groups within about 20 um of the corner, on two layers each.
+     - floorplan check in CI and the loop path report
+   * - S1
+     - A 64x64 node has bound 1,000; its first 32x32 child has bound 300 and
+       children of 100, 100, 50 and 900. The child is pruned with final cost
+       300, but a threshold precomputed from the children's sum charges the
+       parent 1,150 and prunes its good siblings.
+     - serious
+     - A pruned node passes its bound upward. Each level also precomputes its
+       budget for the case that the level below is pruned, and selects on the
+       lower levels' prune outcomes in the same cycle.
+     - model self-check of the worked example; ``test=prune``; the loop path
+       report includes the selection
+   * - S2
+     - The asynchronously cleared synchronizer output also drove synchronous
+       resets and clock-gate enables. A weight write due at edge n with the
+       reset falling just before n could drop the SRAM write on one branch
+       and still raise done on a slower one.
+     - serious
+     - The asynchronously cleared output only gates ports. Two more flops give
+       the synchronous reset for all other logic, and ports stay gated until it
+       ends.
+     - crossings check of the reset scheme; ``test=reset_core`` with a weight
+       write in every cycle around the assertion
+   * - S3
+     - A cfg reset while a weight write waits on a core reset cleared or
+       changed address and data while the core still saw the request, so the
+       core could write a wrong address.
+     - serious
+     - Address, direction and write data are held in front-end registers
+       without reset, loaded only when a new request starts with request and
+       synchronized done both low.
+     - ``test=reset_both``: cfg reset during a pending write held off by a
+       core reset

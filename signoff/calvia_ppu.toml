@@ -1,0 +1,25 @@
+include = "signoff/calvia_ppu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/calvia_ppu/1_synth.v"
+odb = "build/calvia_ppu/6_final.odb"
+gds = "build/calvia_ppu/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# kit SRAM, typical view only
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
