@@ -283,7 +283,7 @@ Colliding requests
      - acknowledged, no effect, reads zero, ACCESS set
    * - CTRL.ENABLE cleared during a CTU
      - the CTU being ingested is taken whole; every stage drains; IDLE rises
-       after the last summary beat is loaded
+       once the last summary beat has been taken by the RDO engine
    * - ERROR write while a stage sets a bit in the same cycle
      - the new error bit is set; clearing acts only on bits already set
    * - cost for a node inside a pruned subtree

@@ -425,66 +425,80 @@ module calvia_ppu #(
 
   // SRAMs
   ppu_sram u_s0a (
-    .clk   (core_clk),
-    .ce    (pyramid_ce[0]),
-    .we    (pyramid_we[0]),
-    .addr  (pyramid_addr[0]),
-    .wdata (pyramid_wdata[0]),
-    .rdata (pyramid_rdata[0])
+    .clk     (core_clk),
+    .rst     (core_rst),
+    .scan_en (scan_en),
+    .ce      (pyramid_ce[0]),
+    .we      (pyramid_we[0]),
+    .addr    (pyramid_addr[0]),
+    .wdata   (pyramid_wdata[0]),
+    .rdata   (pyramid_rdata[0])
   );
 
   ppu_sram u_s0b (
-    .clk   (core_clk),
-    .ce    (pyramid_ce[1]),
-    .we    (pyramid_we[1]),
-    .addr  (pyramid_addr[1]),
-    .wdata (pyramid_wdata[1]),
-    .rdata (pyramid_rdata[1])
+    .clk     (core_clk),
+    .rst     (core_rst),
+    .scan_en (scan_en),
+    .ce      (pyramid_ce[1]),
+    .we      (pyramid_we[1]),
+    .addr    (pyramid_addr[1]),
+    .wdata   (pyramid_wdata[1]),
+    .rdata   (pyramid_rdata[1])
   );
 
   ppu_sram u_s1a (
-    .clk   (core_clk),
-    .ce    (pyramid_ce[2]),
-    .we    (pyramid_we[2]),
-    .addr  (pyramid_addr[2]),
-    .wdata (pyramid_wdata[2]),
-    .rdata (pyramid_rdata[2])
+    .clk     (core_clk),
+    .rst     (core_rst),
+    .scan_en (scan_en),
+    .ce      (pyramid_ce[2]),
+    .we      (pyramid_we[2]),
+    .addr    (pyramid_addr[2]),
+    .wdata   (pyramid_wdata[2]),
+    .rdata   (pyramid_rdata[2])
   );
 
   ppu_sram u_s1b (
-    .clk   (core_clk),
-    .ce    (pyramid_ce[3]),
-    .we    (pyramid_we[3]),
-    .addr  (pyramid_addr[3]),
-    .wdata (pyramid_wdata[3]),
-    .rdata (pyramid_rdata[3])
+    .clk     (core_clk),
+    .rst     (core_rst),
+    .scan_en (scan_en),
+    .ce      (pyramid_ce[3]),
+    .we      (pyramid_we[3]),
+    .addr    (pyramid_addr[3]),
+    .wdata   (pyramid_wdata[3]),
+    .rdata   (pyramid_rdata[3])
   );
 
   ppu_sram u_s2a (
-    .clk   (core_clk),
-    .ce    (pyramid_ce[4]),
-    .we    (pyramid_we[4]),
-    .addr  (pyramid_addr[4]),
-    .wdata (pyramid_wdata[4]),
-    .rdata (pyramid_rdata[4])
+    .clk     (core_clk),
+    .rst     (core_rst),
+    .scan_en (scan_en),
+    .ce      (pyramid_ce[4]),
+    .we      (pyramid_we[4]),
+    .addr    (pyramid_addr[4]),
+    .wdata   (pyramid_wdata[4]),
+    .rdata   (pyramid_rdata[4])
   );
 
   ppu_sram u_s2b (
-    .clk   (core_clk),
-    .ce    (pyramid_ce[5]),
-    .we    (pyramid_we[5]),
-    .addr  (pyramid_addr[5]),
-    .wdata (pyramid_wdata[5]),
-    .rdata (pyramid_rdata[5])
+    .clk     (core_clk),
+    .rst     (core_rst),
+    .scan_en (scan_en),
+    .ce      (pyramid_ce[5]),
+    .we      (pyramid_we[5]),
+    .addr    (pyramid_addr[5]),
+    .wdata   (pyramid_wdata[5]),
+    .rdata   (pyramid_rdata[5])
   );
 
   ppu_sram u_w (
-    .clk   (core_clk),
-    .ce    (w_ce),
-    .we    (w_we),
-    .addr  (w_addr),
-    .wdata (w_wdata),
-    .rdata (w_rdata)
+    .clk     (core_clk),
+    .rst     (core_rst),
+    .scan_en (scan_en),
+    .ce      (w_ce),
+    .we      (w_we),
+    .addr    (w_addr),
+    .wdata   (w_wdata),
+    .rdata   (w_rdata)
   );
 
 endmodule
