@@ -66,7 +66,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cost_loop",
+      "+test=stalls +seed=3",
+      "+test=stalls +seed=4 +case=prune",
+      "+test=prune",
+      "+test=classes",
+      "+test=registers",
+      "+test=errors",
+      "+test=reset_traffic +seed=1",
+      "+test=reset_traffic +seed=2",
+      "+test=reset_transfer +phase=0",
+      "+test=reset_transfer +phase=1"
     ]
   },
   "spec": "doc/plan.rst",
