@@ -426,8 +426,6 @@ module calvia_ppu #(
   // SRAMs
   ppu_sram u_s0a (
     .clk     (core_clk),
-    .rst     (core_rst),
-    .scan_en (scan_en),
     .ce      (pyramid_ce[0]),
     .we      (pyramid_we[0]),
     .addr    (pyramid_addr[0]),
@@ -437,8 +435,6 @@ module calvia_ppu #(
 
   ppu_sram u_s0b (
     .clk     (core_clk),
-    .rst     (core_rst),
-    .scan_en (scan_en),
     .ce      (pyramid_ce[1]),
     .we      (pyramid_we[1]),
     .addr    (pyramid_addr[1]),
@@ -448,8 +444,6 @@ module calvia_ppu #(
 
   ppu_sram u_s1a (
     .clk     (core_clk),
-    .rst     (core_rst),
-    .scan_en (scan_en),
     .ce      (pyramid_ce[2]),
     .we      (pyramid_we[2]),
     .addr    (pyramid_addr[2]),
@@ -459,8 +453,6 @@ module calvia_ppu #(
 
   ppu_sram u_s1b (
     .clk     (core_clk),
-    .rst     (core_rst),
-    .scan_en (scan_en),
     .ce      (pyramid_ce[3]),
     .we      (pyramid_we[3]),
     .addr    (pyramid_addr[3]),
@@ -470,8 +462,6 @@ module calvia_ppu #(
 
   ppu_sram u_s2a (
     .clk     (core_clk),
-    .rst     (core_rst),
-    .scan_en (scan_en),
     .ce      (pyramid_ce[4]),
     .we      (pyramid_we[4]),
     .addr    (pyramid_addr[4]),
@@ -481,8 +471,6 @@ module calvia_ppu #(
 
   ppu_sram u_s2b (
     .clk     (core_clk),
-    .rst     (core_rst),
-    .scan_en (scan_en),
     .ce      (pyramid_ce[5]),
     .we      (pyramid_we[5]),
     .addr    (pyramid_addr[5]),
@@ -492,8 +480,6 @@ module calvia_ppu #(
 
   ppu_sram u_w (
     .clk     (core_clk),
-    .rst     (core_rst),
-    .scan_en (scan_en),
     .ce      (w_ce),
     .we      (w_we),
     .addr    (w_addr),

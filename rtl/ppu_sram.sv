@@ -1,8 +1,6 @@
 // 256x128 single-port SRAM with a read data register
 module ppu_sram (
   input  logic         clk,
-  input  logic         rst,
-  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -26,20 +24,12 @@ module ppu_sram (
     read_pending <= ce & !we;
   end
 
-  // Read data register
-  logic read_clk;
-
-  ppu_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (read_pending | rst),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
   // The macro output is valid only in the cycle after a read, so the
-  // register is clocked only then and holds otherwise.
-  always_ff @(posedge read_clk) begin
-    rdata <= macro_rdata;
+  // register loads only then and holds otherwise.
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      rdata <= macro_rdata;
+    end
   end
 
 endmodule
