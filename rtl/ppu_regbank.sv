@@ -176,9 +176,16 @@ module ppu_regbank (
   // SRAM requests
   assign sram_quarter = is_weight ? w_rdata[32 * quarter +: 32] : rb_rdata[32 * quarter +: 32];
 
+  // Merge by a loop over the quarters, not a variable part-select, which
+  // Yosys writes out as a shift that some simulators get wrong.
   always_comb begin
-    merged_word = w_rdata;
-    merged_word[32 * quarter +: 32] = req_wdata;
+    for (int q = 0; q < 4; q++) begin
+      if (quarter == 2'(q)) begin
+        merged_word[32 * q +: 32] = req_wdata;
+      end else begin
+        merged_word[32 * q +: 32] = w_rdata[32 * q +: 32];
+      end
+    end
   end
 
   assign merge_write = complete && state == ACCESS_DATA && req_we;
