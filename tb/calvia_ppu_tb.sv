@@ -256,6 +256,7 @@ module calvia_ppu_tb;
   // RDO engine model
   int cost_delay_max = 0;
   int cost_long_percent = 0;
+  bit cost_late_last = 1'b0;
   longint cost_hold_until = 0;
   int mismatch_walk = -1;
   int mismatch_index = -1;
@@ -284,7 +285,8 @@ module calvia_ppu_tb;
   longint last_appear = 0;
   longint latency_max = 0;
   int latency_samples = 0;
-  int budget_changes = 0;
+  int changing_costs = 0;
+  bit issue_changed [0:MAX_ISSUES-1];
   int max_outstanding = 0;
 
   // reference walker state, rebuilt by evaluate()
@@ -509,6 +511,17 @@ module calvia_ppu_tb;
                      k_high, appear - 1));
     end
 
+    // A cost changes the issue that follows it when that issue is the first to reflect it, reflects no later
+    // cost, and has another node or budget under the costs before it.
+    if (k_match == walk_reflected[walk] + 1) begin
+      evaluate(walk, k_match - 1);
+      expected_node = reference_next(walk);
+      if (expected_node != node || reference_budget(node) !== dec_data) begin
+        issue_changed[walk_first[walk] + k_match - 1] = 1'b1;
+        changing_costs++;
+      end
+    end
+
     // cost-to-issue latency of every cost this issue is the first to reflect
     for (int j = walk_reflected[walk]; j < k_match; j++) begin
       index = walk_first[walk] + j;
@@ -517,10 +530,6 @@ module calvia_ppu_tb;
       latency_samples++;
     end
     if (k_match > walk_reflected[walk]) walk_reflected[walk] = k_match;
-    if (k_match > 0) begin
-      evaluate(walk, k_match - 1);
-      if (reference_budget(node) !== dec_data) budget_changes++;
-    end
 
     // log
     if (issue_count >= MAX_ISSUES) fail("issue log full");
@@ -841,6 +850,7 @@ module calvia_ppu_tb;
         delay = 0;
         if (cost_delay_max > 0) delay = next_random(random_core) % (cost_delay_max + 1);
         if (cost_long_percent > 0 && (next_random(random_core) % 100) < cost_long_percent) delay = 10 + next_random(random_core) % 20;
+        if (cost_late_last && walk_case[issue_walk[issues_transferred]] == case_ctus - 1) delay = 1;
         issue_ready[issues_transferred] = cycle + delay;
         issues_transferred++;
       end
@@ -1120,8 +1130,8 @@ module calvia_ppu_tb;
     for (int j = 0; j < issue_count; j++) begin
       if (issue_mem[walk_case[issue_walk[j]] * NODE_COUNT + issue_node[j]] == 2) speculative++;
     end
-    $display("walks %0d, issues %0d (%0d inside subtrees pruned later), costs %0d, most outstanding %0d, dec_ready drops %0d, reflected costs %0d (%0d changed the next budget)",
-             walks_done, issue_count, speculative, costs_taken, max_outstanding, ready_drops, latency_samples, budget_changes);
+    $display("walks %0d, issues %0d (%0d inside subtrees pruned later), costs %0d, most outstanding %0d, dec_ready drops %0d, reflected costs %0d (%0d changed the issue that follows them)",
+             walks_done, issue_count, speculative, costs_taken, max_outstanding, ready_drops, latency_samples, changing_costs);
   endfunction
 
   // steady state from ingest starts and walk starts (the root issue) of consecutive CTUs
@@ -1146,15 +1156,80 @@ module calvia_ppu_tb;
 
   task automatic test_cost_loop();
     int back_to_back;
+    int windowed;
+    int changed;
+    int dropped;
+    int run;
+    int longest;
+    int long_runs;
+    int outstanding;
+    int most;
+    int index;
+    int loaded;
+    int best_prompt;
+    int best_late;
+    int late_outstanding;
+    bit in_window;
+
+    // the last CTU of the case is answered a cycle later, which keeps four issues outstanding
+    cost_late_last = 1'b1;
     run_traffic("cost_loop");
 
-    // costs taken on consecutive edges, each changing the next issue
     back_to_back = 0;
-    for (int j = 1; j < issue_count; j++) begin
-      if (issue_walk[j] == issue_walk[j - 1] && issue_cost_edge[j] == issue_cost_edge[j - 1] + 1) back_to_back++;
+    best_prompt = 0;
+    best_late = 0;
+    late_outstanding = 0;
+    for (int w = 0; w < walks_done; w++) begin
+      windowed = 0;
+      changed = 0;
+      dropped = 0;
+      run = 0;
+      longest = 0;
+      long_runs = 0;
+      most = 0;
+      loaded = 0;
+      for (int j = 0; j < walk_issues[w]; j++) begin
+        index = walk_first[w] + j;
+
+        // outstanding from the load edge, with dec_ready high the edge the issue appears
+        while (loaded < walk_issues[w] && issue_appear[walk_first[w] + loaded] <= issue_cost_edge[index]) loaded++;
+        outstanding = loaded - j;
+        if (outstanding > most) most = outstanding;
+
+        // runs of costs on consecutive edges that each change the issue after them
+        in_window = (j > 0 && issue_cost_edge[index] == issue_cost_edge[index - 1] + 1)
+                 || (j + 1 < walk_issues[w] && issue_cost_edge[index + 1] == issue_cost_edge[index] + 1);
+        if (j > 0 && issue_cost_edge[index] == issue_cost_edge[index - 1] + 1) back_to_back++;
+        evaluate(w, j);
+        if (state_root_done || in_pruned_subtree(issue_node[index])) dropped++;
+        if (!in_window || !(j > 0 && issue_cost_edge[index] == issue_cost_edge[index - 1] + 1)) run = 0;
+        if (in_window) begin
+          windowed++;
+          if (issue_changed[index]) begin
+            changed++;
+            run++;
+            if (run == 3) long_runs++;
+            if (run > longest) longest = run;
+          end else begin
+            run = 0;
+          end
+        end
+      end
+      $display("walk %0d: %0d costs in back-to-back windows, %0d change the issue that follows them, %0d dropped, longest run %0d, %0d runs of three, most outstanding %0d",
+               w, windowed, changed, dropped, longest, long_runs, most);
+      if (most > OUTSTANDING_LIMIT) fail($sformatf("walk %0d had %0d issues outstanding", w, most));
+      if (walk_case[w] == case_ctus - 1) begin
+        if (longest > best_late) best_late = longest;
+        if (most > late_outstanding) late_outstanding = most;
+      end else if (longest > best_prompt) begin
+        best_prompt = longest;
+      end
     end
-    $display("%0d costs taken on the edge after the previous one", back_to_back);
-    if (back_to_back < 20 || budget_changes < 20) fail("the cost_loop case gives too few back-to-back costs that change the next budget");
+    $display("%0d costs taken on the edge after the previous one, %0d change the issue that follows them", back_to_back, changing_costs);
+    if (back_to_back < 20 || changing_costs < 20) fail("the cost_loop case gives too few back-to-back costs that change the next issue");
+    if (best_prompt < 3) fail($sformatf("longest run of back-to-back costs that each change the next issue is %0d, the case gives 3", best_prompt));
+    if (late_outstanding != OUTSTANDING_LIMIT || best_late < 2)
+      fail($sformatf("the late-answered walk reached %0d outstanding and a run of %0d, the case gives 4 and 2", late_outstanding, best_late));
     if (latency_samples == 0) fail("no cost was reflected by a later issue");
     $display("FIGURE cost_latency %0d", latency_max);
     if (latency_max > 4) fail($sformatf("cost-to-issue latency %0d cycles, above 4", latency_max));
@@ -1305,21 +1380,46 @@ module calvia_ppu_tb;
     traffic_end_checks(count, 32'h0);
   endtask
 
+  // readback of every select against the case files, set A from walk_even and set B from walk_odd
+  task automatic check_readback(int walk_even, int walk_odd, int word_count);
+    int words [0:15];
+    int defined;
+    int case_index;
+    logic [127:0] word_value;
+    words[0] = 0; words[1] = 85; words[2] = 169; words[3] = 254; words[4] = 1; words[5] = 2; words[6] = 5; words[7] = 8;
+    words[8] = 16; words[9] = 33; words[10] = 64; words[11] = 127; words[12] = 128; words[13] = 170; words[14] = 200;
+    words[15] = 255;
+    for (int select = 0; select < 8; select++) begin
+      reg_write(ADDR_READBACK_SELECT, select);
+      case_index = walk_case[(select % 2 == 0) ? walk_even : walk_odd];
+      defined = (select < 2) ? 256 : (select < 4) ? 170 : (select < 6) ? 255 : 256;
+      for (int i = 0; i < word_count; i++) begin
+        if (words[i] >= defined) continue;
+        case (select / 2)
+          0: word_value = s0_mem[case_index * 256 + words[i]];
+          1: word_value = s1_mem[case_index * 170 + words[i]];
+          2: word_value = s2_mem[case_index * 255 + words[i]];
+          default: word_value = '0;
+        endcase
+        for (int q = 0; q < 4; q++) begin
+          if (select >= 6 && i > 3) continue;
+          reg_expect(ADDR_READBACK + 4 * words[i] + q, word_value[32 * q +: 32],
+                     $sformatf("readback select %0d word %0d quarter %0d (walks %0d and %0d, case CTU %0d)",
+                               select, words[i], q, walk_even, walk_odd, case_index));
+        end
+      end
+    end
+  endtask
+
   // register map, access rules, weight and readback windows
   task automatic test_registers();
     logic [31:0] data;
     logic [11:0] address;
     logic [31:0] expected;
-    int words [0:15];
-    int defined;
-    int walk_even;
-    int walk_odd;
-    int case_index;
-    logic [127:0] word_value;
     longint wait_limit;
 
     load_case(case_name.len() > 0 ? case_name : "workload");
-    if (case_ctus < 3) fail("the register test needs three CTUs");
+    if (case_ctus < 4) fail("the register test needs four CTUs");
     initial_reset();
 
     // reset values
@@ -1466,36 +1566,24 @@ module calvia_ppu_tb;
     feed_enable = 1'b0;
     traffic_end_checks(3, 32'h0);
 
-    // readback window, where set A holds the last even CTU since reset and set B the last odd one
-    words[0] = 0; words[1] = 1; words[2] = 2; words[3] = 5; words[4] = 8; words[5] = 16; words[6] = 33; words[7] = 64;
-    words[8] = 85; words[9] = 127; words[10] = 128; words[11] = 169; words[12] = 170; words[13] = 200; words[14] = 254;
-    words[15] = 255;
-    walk_even = 2;
-    walk_odd = 1;
-    for (int select = 0; select < 8; select++) begin
-      reg_write(ADDR_READBACK_SELECT, select);
-      case_index = walk_case[(select % 2 == 0) ? walk_even : walk_odd];
-      defined = (select < 2) ? 256 : (select < 4) ? 170 : (select < 6) ? 255 : 256;
-      for (int i = 0; i < 16; i++) begin
-        if (words[i] >= defined) continue;
-        case (select / 2)
-          0: word_value = s0_mem[case_index * 256 + words[i]];
-          1: word_value = s1_mem[case_index * 170 + words[i]];
-          2: word_value = s2_mem[case_index * 255 + words[i]];
-          default: word_value = '0;
-        endcase
-        for (int q = 0; q < 4; q++) begin
-          if (select >= 6 && i > 3) continue;
-          reg_expect(ADDR_READBACK + 4 * words[i] + q, word_value[32 * q +: 32],
-                     $sformatf("readback select %0d word %0d quarter %0d (case CTU %0d)", select, words[i], q, case_index));
-        end
-      end
-    end
+    // readback window after an even CTU, then after an odd one, so each set is read while the other was written last
+    check_readback(2, 1, 16);
     reg_write(ADDR_READBACK + 4, 32'hffff_ffff);
     reg_write(ADDR_READBACK_SELECT, 0);
-    reg_expect(ADDR_READBACK + 4, s0_mem[walk_case[walk_even] * 256 + 1][31:0], "readback word 1 after a write to the window");
+    reg_expect(ADDR_READBACK + 4, s0_mem[walk_case[2] * 256 + 1][31:0], "readback word 1 after a write to the window");
     reg_expect(ADDR_ERROR, 32'h0, "ERROR after the readback checks");
     reg_expect(ADDR_CTU_COUNT, 32'h3, "CTU_COUNT after three CTUs");
+
+    // a fourth CTU leaves set B last
+    start_feed(3, 1);
+    enable_block();
+    wait_walks(4, 20000);
+    feed_enable = 1'b0;
+    traffic_end_checks(4, 32'h0);
+    reg_write(ADDR_CTRL, 32'h0);
+    disable_acked = 1'b1;
+    check_readback(2, 3, 8);
+    reg_expect(ADDR_ERROR, 32'h0, "ERROR after the second readback");
 
     // scan mode, in which the reset pins act directly
     core_rst_n = 1'b0;

@@ -433,10 +433,16 @@ def workload_case():
 
 
 def cost_loop_case():
-    """Every node down to 32x32 descends and every 16x16 node is NS only."""
+    """Every node down to 32x32 descends and every 16x16 node is NS only.
+
+    CTU 0 prunes nothing, CTUs 1 and 2 prune late. In CTU 3 every 32x32 node is
+    pruned by its second child and in CTU 4, which the testbench answers a cycle
+    later, by its first, so the costs of a 32x32 node and of the children before
+    the prune each change the issue loaded right after them.
+    """
     rng = random.Random(7331)
     qp_threshold = 40
-    qps = [20, 24, 28]
+    qps = [20, 24, 28, 22, 26]
     pictures = [natural_picture(rng) for _ in qps]
     classes = used_classes(qps, qp_threshold)
     shifts = {c: standard_shifts(c // 2) for c in classes}
@@ -444,6 +450,7 @@ def cost_loop_case():
     allowed = {c: 0x3F for c in classes}
     writes = configuration_writes(qp_threshold, classes, allowed, shifts, weight_sets)
 
+    early_prune = {3: 2, 4: 1}
     tables = []
     for ctu in range(len(qps)):
         table = [None] * model.NODE_COUNT
@@ -456,10 +463,14 @@ def cost_loop_case():
             children = [finals[child] for child in node.children]
             last_thirty_two = node.size == 32 and node.index == NODES[node.parent].children[3]
             late = (ctu == 1 and last_thirty_two) or (ctu == 2 and node.index in (0, 64, 80))
+            early = early_prune.get(ctu) if node.size == 32 else None
 
-            # a late node is pruned by its fourth child, the others never
+            # a late node is pruned by its fourth child, an early one by its first or second, the others never
             if late:
                 bound = sum(children[:3]) + children[3] // 2
+                finals[node.index] = bound
+            elif early:
+                bound = sum(children[:early - 1]) + children[early - 1] // 2
                 finals[node.index] = bound
             else:
                 bound = sum(children) + rng.randint(1, 300)
