@@ -164,6 +164,10 @@ Ports
      - both
      - chain outputs
 
+In the scan shift mode both clocks run at 10.000 ns, and every port has a
+budget of 5.0 ns in and out of the tester, measured from the mean clock
+arrival at the registers.
+
 Sample input
 ------------
 

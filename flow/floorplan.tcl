@@ -1,0 +1,169 @@
+source $::env(PROJECT_ROOT)/flow/load.tcl
+
+read_verilog $::env(NETLIST)
+link_design calvia_ppu
+setup_design
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Area from the netlist
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match DFFHQN* [$master getName]]} { incr flops }
+  }
+}
+
+# Side of the square from 54% of the L's area, counting the scan swap and
+# 15% for repair, the clock tree and hold buffers.  The side is a multiple
+# of 2.16 um so that both halves sit on the row, site and M4 track grids.
+set scan_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
+set plain_flop [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
+set scan_area [expr {$flops * double([$scan_flop getWidth] - [$plain_flop getWidth]) * [$plain_flop getHeight] / $dbu / $dbu}]
+set utilization 0.54
+set growth 1.15
+set expected_area [expr {($cell_area + $scan_area) * $growth + $macro_area}]
+set side [expr {2.16 * ceil(sqrt($expected_area / ($utilization * 0.75)) / 2.16)}]
+# A side given from outside (the outline frozen with the RTL) takes precedence
+if {[info exists ::env(OUTLINE_SIDE)]} {
+  set side $::env(OUTLINE_SIDE)
+}
+set half [expr {$side / 2}]
+puts [format "outline: cells %.0f um2, scan swap %.0f um2 (%d flops), SRAM %.0f um2, expected %.0f um2, side %.2f um" \
+  $cell_area $scan_area $flops $macro_area $expected_area $side]
+
+# L outline
+set margin 2.16
+set inner_side [expr {$side - $margin}]
+set inner_half [expr {$half - $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $side 0 $side $half $half $half $half $side 0 $side] \
+  -core_area [list $margin $margin $inner_side $margin $inner_side $inner_half \
+                $inner_half $inner_half $inner_half $inner_side $margin $inner_side]
+source $platform/openRoad/make_tracks.tcl
+
+# Notch kept free on every layer in case a tool reads only the bounding box
+set notch [list [expr {round($half * $dbu)}] [expr {round($half * $dbu)}] \
+                [expr {round($side * $dbu)}] [expr {round($side * $dbu)}]]
+odb::dbBlockage_create $block {*}$notch
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$notch
+  }
+}
+
+# SRAMs
+proc sram {pattern} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      return [$inst getName]
+    }
+  }
+  error "no SRAM instance matches $pattern"
+}
+
+set ram [[ord::get_db] findMaster fakeram_256x128]
+set sram_width [expr {[$ram getWidth] / double($dbu)}]
+set sram_height [expr {[$ram getHeight] / double($dbu)}]
+
+# The 270 pins of an SRAM leave its edge on M4 and turn up to M5 and
+# above, which pass over the SRAMs, so the channel in front of the pins
+# holds only their access and the SRAM input hold buffers.
+set channel 12.0
+set top [expr {$inner_side - $sram_height}]
+
+# S0A and S0B are placed at the north edge against the notch, pins facing
+# the feature lanes to the west.
+set x [expr {$inner_half - $sram_width}]
+place_macro -macro_name [sram u_s0a*] -location [list $x $top] -orientation R0
+set x [expr {$x - $channel - $sram_width}]
+place_macro -macro_name [sram u_s0b*] -location [list $x $top] -orientation R0
+
+# S1A and S1B are placed at the west edge, pins facing the aggregation
+place_macro -macro_name [sram u_s1a*] -location [list $margin $margin] -orientation MY
+set x [expr {$margin + $sram_width + $channel}]
+place_macro -macro_name [sram u_s1b*] -location [list $x $margin] -orientation MY
+
+# S2A faces the aggregation to the west and S2B, back to back with it,
+# faces the network; W is placed at the east edge facing the network.
+set x [expr {$half + 2.16}]
+place_macro -macro_name [sram u_s2a*] -location [list $x $margin] -orientation R0
+set x [expr {$x + $sram_width + 0.432}]
+place_macro -macro_name [sram u_s2b*] -location [list $x $margin] -orientation MY
+set x [expr {$inner_side - $sram_width}]
+place_macro -macro_name [sram u_w*] -location [list $x $margin] -orientation R0
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Rows, taps and end caps around the SRAMs
+cut_rows -halo_width_x 1.08 -halo_width_y 0.54
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1.08 -halo_width_y 0.54
+
+# Pins
+proc ports {pattern} {
+  set names {}
+  foreach term [$::block getBTerms] {
+    if {[string match $pattern [$term getName]]} { lappend names [$term getName] }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Spreads the ports evenly from one point to another along a die edge,
+# alternating between the two layers given, with the pin shape inside the die.
+proc place_edge {names edge position from to layers} {
+  set count [llength $names]
+  set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
+  set depth 0.4
+  set index 0
+  foreach name $names {
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set along [expr {$from + $index * $step}]
+    set width [expr {[[[[ord::get_db] getTech] findLayer $layer] getWidth] / 1000.0}]
+    switch $edge {
+      west  { set location [list [expr {$position + $depth / 2}] $along]; set size [list $depth $width] }
+      east  { set location [list [expr {$position - $depth / 2}] $along]; set size [list $depth $width] }
+      south { set location [list $along [expr {$position + $depth / 2}]]; set size [list $width $depth] }
+      north { set location [list $along [expr {$position - $depth / 2}]]; set size [list $width $depth] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
+    incr index
+  }
+}
+
+# Samples at the west edge of the northwest quarter
+place_edge [ports smp_*] west 0 [expr {$half + 4}] [expr {$side - 4}] {M4 M6}
+
+# Cost return and decisions at the notch, close to its corner
+place_edge [ports cost_*] east $half [expr {$half + 1}] [expr {$half + 14}] {M4 M6}
+place_edge [ports dec_*] north $half [expr {$half + 1}] [expr {$half + 19}] {M5 M7}
+
+# Register port, clocks, resets and scan at the south edge
+place_edge [concat [ports cfg_*] [ports reg_*]] south 0 [expr {0.26 * $side}] [expr {0.43 * $side}] {M5 M7}
+place_edge {core_clk core_rst_n} south 0 [expr {0.45 * $side}] [expr {0.47 * $side}] {M5 M7}
+place_edge [concat {scan_en scan_mode} [ports scan_in*] [ports scan_out*]] south 0 \
+  [expr {0.68 * $side}] [expr {0.88 * $side}] {M5 M7}
+
+set unplaced {}
+foreach term [$block getBTerms] {
+  if {[$term getFirstPinPlacementStatus] eq "NONE"} { lappend unplaced [$term getName] }
+}
+if {[llength $unplaced]} {
+  error "ports without a pin: $unplaced"
+}
+
+write_stage floorplan

@@ -1,0 +1,45 @@
+# The sibling-cost loop's own path at SS: from the walker's cost input
+# register through the walker to its issue register (the decision output
+# register and its skid entry).  Run inside OpenROAD with DATABASE naming a
+# stage database under BUILD_DIR.
+
+source $::env(PROJECT_ROOT)/flow/load.tcl
+read_stage $::env(DATABASE)
+read_sdc $project/constraints/func.sdc
+estimate_parasitics -placement
+
+# Synthesis names a register after the output that it drives, so the
+# registers are found by their module instance.
+proc registers {pattern} {
+  set cells {}
+  foreach cell [all_registers -cells] {
+    if {[string match $pattern [get_full_name $cell]]} { lappend cells $cell }
+  }
+  if {[llength $cells] == 0} {
+    error "no register matches $pattern"
+  }
+  return $cells
+}
+
+set cost_register [registers {u_walker.u_cost_input.*}]
+set issue_register [registers {u_walker.u_decision_buffer.*beat*}]
+
+set report $build/reports/loop_path.rpt
+report_checks -path_delay max -corner slow -from $cost_register -to $issue_register \
+  -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report
+set paths [find_timing_paths -path_delay max -corner slow -from $cost_register -to $issue_register]
+if {[llength $paths] == 0} {
+  error "no path from the cost input register to the issue register"
+}
+set slack [get_property [lindex $paths 0] slack]
+set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+set startpoint [get_full_name [get_property [lindex $paths 0] startpoint]]
+
+# The level budgets close the same loop inside the walker
+set walker_slack [get_property [lindex [find_timing_paths -path_delay max -corner slow \
+  -from $cost_register] 0] slack]
+
+puts "loop path: $startpoint -> $endpoint"
+puts [format "FIGURE loop_slack_ss_ps %.1f" $slack]
+puts [format "FIGURE cost_register_worst_slack_ss_ps %.1f" $walker_slack]
+puts "report: $report"
