@@ -31,7 +31,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/calvia_ppu/base
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: FORCE ci synth floorplan pdn scan place global-place ci-flow check-floorplan \
-        slvt-share loop-path picture clean
+        slvt-share loop-path corner-density picture clean
 
 synth: $(BUILD_DIR)/synth.v
 
@@ -81,6 +81,9 @@ check-floorplan: $(BUILD_DIR)/global_place.odb
 
 slvt-share: $(BUILD_DIR)/place.odb
 	DATABASE=place $(STAGE) $(PROJECT_ROOT)/scripts/slvt_share.tcl
+
+corner-density: $(BUILD_DIR)/place.odb
+	DATABASE=place $(STAGE) $(PROJECT_ROOT)/scripts/corner_density.tcl
 
 loop-path: $(BUILD_DIR)/place.odb
 	DATABASE=place $(STAGE) $(PROJECT_ROOT)/scripts/loop_path.tcl

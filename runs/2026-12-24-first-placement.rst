@@ -106,13 +106,35 @@ Before and after
    * - SLVT share
      - at most 25%
      - 7.3%
+   * - density within 25 um of the inner corner
+     - 60 to 70% (review, tables in the corner)
+     - 41.1%
+   * - network's worst stage at SS
+     -
+     - +64.2 ps
+
+The decision network's worst paths at SS (finding R8), read from the same
+database with ``report_checks`` to the network's registers::
+
+    u_network.g_group[3].u_group.group_sum[18]$_DFF_P_/D    934.8  870.6   64.2 (MET)
+    u_network.g_group[1].u_group.group_sum[18]$_DFF_P_/D    933.9  857.3   76.6 (MET)
+    u_network.g_group[0].u_group.g_mac[1].u_mac.accumulator[23]$_SDFFCE_PP1P_/D  933.6  856.8   76.8 (MET)
+
+Layer 2's first adder stage (a group's sum of four products) and the MAC
+accumulators are the network's longest stages, each with more than 60 ps to
+spare, so the two-stage tree of R8 holds.
+
+Placed density in the L within 25 um of the inner corner (finding R7), from
+``scripts/corner_density.tcl``::
+
+    inner corner: 6091 cells, 771 um2 of cells in 1875 um2 of the L, density 41.1%
+
+The review expected 60 to 70% there with the mask tables in the corner.
+With the tables moved beside the network it is 41%.
 
 Not run or not checked
 ----------------------
 
 Clock tree synthesis, routing, extraction and every sign-off check after
-placement were not run. Placed density around the inner corner and the
-network's worst paths were not extracted into a report in this run; the
-picture (runs/place.png) shows the walker's region at the notch corner
-without a visible pile-up, which is no measurement. Hold at FF is -0.4 ps
-before the tree and before hold repair, so it says little.
+placement were not run. Hold at FF is -0.4 ps before the tree and before
+hold repair, so it says little.

@@ -32,6 +32,7 @@ clocks and estimated wire parasitics, so they are estimates.
 | CTU throughput | <= 2,048 cycles | 2,048 cycles (`FIGURE ctu_cycles`) | bench `+test=workload` |
 | cost at the pins to the issue it shapes | <= 4 cycles | 2 cycles (`FIGURE cost_latency`) | bench `+test=cost_loop` |
 | SLVT share of cells | <= 25% | 7.3% (4,760 of 65,295) | P1, scripts/slvt_share.tcl |
+| density within 25 um of the inner corner (review R7) | | 41.1% | P1, scripts/corner_density.tcl |
 | cells | about 50,000 (sign-off bar 150,000) | 67,953 after synthesis | S1 |
 | utilization of the L at RTL freeze | 54% | not frozen yet; side 224.64 um from the synthesized area | P1 |
 | static IR drop, each SRAM at 3 mW | <= 3% per rail | not run | |
