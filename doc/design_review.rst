@@ -1,12 +1,11 @@
 Calvia-PPU design review
 ========================
 
-The plan was reviewed before design work by engineers who had no part in it
-and who had only the requirements and the plan. Each finding below came with
-a concrete failing case. The plan was fixed, and the specification (Calvia-PPU
-specification) carries each fix. A second reading of the plan added findings
-S1 to S3, which were also confirmed against the plan and fixed in the
-specification.
+The plan was reviewed against the requirements before design work. Each
+finding below came with a concrete failing case. The plan was fixed, and the
+specification (Calvia-PPU specification) carries each fix. A second reading
+of the plan added findings S1 to S3, which were also confirmed against the
+plan and fixed in the specification.
 
 The last column names the test or run that covers the finding. Runs of the
 top-level testbench are named by their plusargs.
@@ -51,8 +50,8 @@ top-level testbench are named by their plusargs.
      - serious
      - The core side of the handshake is not cleared by the core reset; done
        never rises during it; an unanswered access is performed afterwards.
-     - ``test=reset_core`` and ``test=reset_cfg``: each reset in each cycle
-       of a read and a write, both cfg_clk phases
+     - ``test=reset_transfer``: each reset and both in each core_clk cycle of
+       a weight read and write, at two cfg_clk phases
    * - R5
      - A port flop with a synchronous reset keeps ``smp_ready`` high after an
        asynchronous reset assertion, so the fetch unit counts a beat that is
@@ -61,8 +60,8 @@ top-level testbench are named by their plusargs.
      - Every ready, valid and acknowledge output is ANDed with its domain's
        asynchronously cleared synchronizer output; every clock gate's enable
        includes the reset.
-     - reset runs at random phases in mid-traffic; four-state simulation of
-       the control outputs after reset
+     - ``test=reset_traffic`` at random points in mid-traffic; the four-state
+       simulation of the control outputs after reset is not written yet
    * - R6
      - A clock tree built to 60 ps at TT reads about 87 ps at SS; an SRAM
        clock pin on a BUFx4 leaf reads 81 ps at TT.
@@ -135,8 +134,8 @@ top-level testbench are named by their plusargs.
      - The asynchronously cleared output only gates ports. Two more flops give
        the synchronous reset for all other logic, and ports stay gated until it
        ends.
-     - crossings check of the reset scheme; ``test=reset_core`` with a weight
-       write in every cycle around the assertion
+     - ``test=reset_transfer`` with a weight write in every cycle around the
+       assertion; the crossings check of the reset scheme is not run yet
    * - S3
      - A cfg reset while a weight write waits on a core reset cleared or
        changed address and data while the core still saw the request, so the
@@ -145,5 +144,6 @@ top-level testbench are named by their plusargs.
      - Address, direction and write data are held in front-end registers
        without reset, loaded only when a new request starts with request and
        synchronized done both low.
-     - ``test=reset_both``: cfg reset during a pending write held off by a
-       core reset
+     - ``test=reset_transfer`` (both resets in every cycle of a weight
+       write); a directed case of a cfg reset while a write waits on a long
+       core reset is not written yet

@@ -103,6 +103,9 @@ committed files.
 - The sibling-cost loop misses by 1.8 ps in the placed estimate; the next
   runs need that path placed tighter or its last stage in SLVT.
 - Four mutants survive that change no output (listed in tb/README.rst).
+- A directed bench case for a cfg reset while a weight write waits on a long
+  core reset (review finding S3) is not written yet; the reset runs assert
+  both resets in every cycle of a weight write.
 - In the cost_loop run at most three back-to-back costs in a row change the
   very next issue, because issues run ahead of costs (tb/README.rst explains
   why no legal stimulus gives a longer window).
