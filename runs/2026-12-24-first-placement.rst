@@ -93,10 +93,13 @@ Before and after
      - 67,953
    * - standard-cell area after placement
      - about 7,000 um2
-     - 11,882 um2 (with taps and repair)
+     - 9,251 um2 (9,105 of cells, 146 of taps)
    * - side of the square
      - about 205 um
-     - 224.64 um
+     - 224.64 um (floorplan estimate); 217.1 um at 54% from the placed area
+   * - utilization of the L
+     - 54%
+     - 50.4% (19,082 um2 of cells, taps and SRAMs in 37,847 um2)
    * - setup at SS, placed
      -
      - +18.6 ps

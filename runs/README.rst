@@ -4,7 +4,8 @@ Runs
 One row per run that decided something. Setup and hold are the worst slack
 at SS and FF; before clock tree synthesis they are taken with ideal clocks
 and estimated wire parasitics. Area is the standard-cell area without the
-SRAMs (9,831 um2 for all seven). The records below the table give the tool
+SRAMs (9,831 um2 for all seven), with taps after placement. The overflow is
+the global placer's final density overflow; no global route has run yet. The records below the table give the tool
 lines, the cause and the fix.
 
 .. list-table::
@@ -28,15 +29,6 @@ lines, the cause and the fix.
      -
      -
      - 8,469
-   * - P0
-     - ``bdda6fd``
-     - placement
-     - -2.7
-     - -4.1
-     - -0.0
-     - 0.10 (global placement)
-     - not run
-     - 11,609
    * - P1
      - ``4c494c3``
      - placement
@@ -45,6 +37,6 @@ lines, the cause and the fix.
      - -0.4
      - 0.19 (global placement)
      - not run
-     - 11,882
+     - 9,251
 
 Records: `first synthesis and placement <2026-12-24-first-placement.rst>`_.

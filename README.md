@@ -34,7 +34,7 @@ clocks and estimated wire parasitics, so they are estimates.
 | SLVT share of cells | <= 25% | 7.3% (4,760 of 65,295) | P1, scripts/slvt_share.tcl |
 | density within 25 um of the inner corner (review R7) | | 41.1% | P1, scripts/corner_density.tcl |
 | cells | about 50,000 (sign-off bar 150,000) | 67,953 after synthesis | S1 |
-| utilization of the L at RTL freeze | 54% | not frozen yet; side 224.64 um from the synthesized area | P1 |
+| utilization of the L at RTL freeze | 54% | not frozen yet; P1 has 50.4% on a side of 224.64 um, and its placed area gives 217.1 um at 54% | P1 |
 | static IR drop, each SRAM at 3 mW | <= 3% per rail | not run | |
 | clock-path slew | <= 80 ps (SDC), 60 ps at TT | not run (no clock tree yet) | |
 | DRC, LVS, antennas | clean | not run | |
