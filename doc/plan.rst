@@ -428,3 +428,118 @@ Every register has a synchronous reset or none, because no ASAP7 scan flop
 has an asynchronous one. There are sixteen scan chains. Chains 0 to 14 hold
 the core_clk flops, balanced and stitched by location, and chain 15 the
 cfg_clk flops. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a square of side ``S`` that has lost its northeast quarter to
+the RDO engine. The die is the L polygon itself, and the notch also carries a
+placement blockage and routing obstructions on every layer, so that a tool
+that reads only the bounding box keeps out of it.
+
+``S`` follows from 54% utilization of the L, counting cells, taps and the
+seven SRAMs (16.72 x 84.0 um, 9,831 um2 together):
+
+    0.75 S^2 x 0.54 = cells + SRAMs
+
+The floorplan stage takes the cells from the synthesized netlist, adds the
+area of the scan flops and 15% for repair, the clock tree and hold buffers,
+and rounds ``S`` up to a multiple of 2.16 um, so that both halves of the L
+lie on the row, site and M4 track grids. The first synthesis (67,953 cells,
+8,467 um2) gives ``S = 224.64 um``, a quarter of 112.32 um. The placed
+database of that run holds 9,105 um2 of cells and 146 um2 of taps, which is
+50.4% of the L; at 54% that area would give ``S = 217.1 um``. The outline is
+fixed at RTL freeze from the cells of that time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - northwest quarter
+     - sample input at the west edge, feature lanes, S0A and S0B at the
+       north edge with their pins facing the lanes
+   * - southwest quarter
+     - aggregation and normalization, S1A and S1B at the west edge, register
+       bank and cfg_clk front end by the south edge, CTU sequencer
+   * - southeast quarter
+     - decision network, S2A, S2B and W at the south edge, mask tables beside
+       the network
+   * - inner corner
+     - node walker, cost input register and decision output buffer
+
+Data move from the northwest quarter to the southwest and on to the
+southeast, so no datapath crosses between the two legs. Each SRAM stands
+upright, flush with an edge, with a 12 um channel in front of its pin edge
+for the 270 pin connections and their hold buffers. Global placement keeps
+these channels at half density.
+
+Pins are placed by edge. The 90 sample pins take the west edge of the
+northwest quarter on M4 and M6. The 41 cost pins take the notch's vertical
+edge and the 49 decision pins its horizontal edge, both within 20 um of the
+notch corner on two layers each (M4 and M6, M5 and M7). The register port,
+clocks, resets and scan take the south edge, with ``core_clk`` at 0.45 S.
+
+Clocks and timing budgets
+-------------------------
+
+``core_clk`` runs at 1.000 ns and ``cfg_clk`` at 5.000 ns, asynchronous to
+each other. In the scan shift mode both run at 10.000 ns. Every mode is
+timed at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% early and
+late derates on cells and nets, 10% on the SRAMs, whose Liberty is typical
+only, 30 ps of setup and 10 ps of hold uncertainty, and an 80 ps limit on
+clock-path slew. The clock tree is built to meet that limit at SS, which
+keeps it under the 60 ps sign-off limit at TT.
+
+Port budgets count from the mean clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside delay, in and out
+     - left for the block
+   * - ``smp_*``
+     - core_clk
+     - 500 ps
+     - 500 ps
+   * - ``cost_*``, ``dec_*``
+     - core_clk
+     - 400 ps
+     - 600 ps
+   * - ``reg_*``
+     - cfg_clk
+     - 2,250 ps
+     - 2,750 ps
+   * - every port, shift mode
+     - both
+     - 5,000 ps
+     - 5,000 ps
+
+``dec_ready`` has 600 ps to reach the enables of the two decision output
+registers, the only logic it drives.
+
+The request and done levels of the register port cross through two-flop
+synchronizers, and the held address, data and read data cross as qualified
+data. Each path between the two clocks is bounded to one core period with
+``set_max_delay -ignore_clock_latency`` and has no hold check. The reset pins
+are bounded to a period of their domain in the same way.
+
+The sibling-cost loop is the block's critical path: the cost register at the
+pin, the 32-bit subtract at each open level, the selection on the lower
+levels' prune outcomes and the next issue's select into the decision
+register, all in one 1.0 ns cycle at SS. Synthesis maps flops to LVT and
+may use RVT and SLVT elsewhere. Repair may change any of them, so the SLVT
+share is counted on the placed design against the limit of 25% of all
+cells.
+
+Power grid
+----------
+
+The grid keeps the M1 and M2 rails and adds M5 and M6 straps at a 5.4 um
+pitch, short M7 stubs where the M6 and M8 straps of a net cross, and a mesh
+on M8 (5.4 um pitch) and M9 (10.8 um pitch), 1.6 um wide, with the block's
+supply pins on M9. Each SRAM gets M5 straps over its M4 supply pins.
+Signals use M1 to M7 only. The static drop with every SRAM at 3 mW has not
+been analysed on a routed layout yet.
