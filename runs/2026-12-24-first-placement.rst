@@ -135,6 +135,33 @@ Placed density in the L within 25 um of the inner corner (finding R7), from
 The review expected 60 to 70% there with the mask tables in the corner.
 With the tables moved beside the network it is 41%.
 
+Second placement (P2)
+---------------------
+
+P2 placed the same netlist with the flow as committed: global placement as a
+stage of its own, with the 12 um channel in front of each SRAM's pin edge
+held at half density while cells spread, and the synthesis buffers removed
+before the timing-driven placer buffers the nets again. From its reports::
+
+    slow setup 19.8 ps, hold 38.3 ps
+    fast setup 173.4 ps, hold -0.1 ps
+    tns max 0.0
+
+The loop path now meets timing (``scripts/loop_path.tcl``)::
+
+    Startpoint: u_walker.u_cost_input.taken_value[10]$_SDFF_PP0_
+    Endpoint: u_walker.u_decision_buffer.dec_beat[1]$_SDFFE_PP0P_
+                                 920.7   data arrival time
+                                 941.3   data required time
+                                  20.6   slack (MET)
+
+The network's worst stage has +65.4 ps (a group sum of layer 2), the SLVT
+share is 7.4% (4,803 of 65,313 cells), and the density within 25 um of the
+inner corner is 41.1%. The cells take 9,108 um2 and the taps 146 um2.
+This run was not repeated, so how much of the loop's gain of 22 ps comes
+from the channels and how much from run-to-run variation of the placer is
+not known.
+
 Not run or not checked
 ----------------------
 

@@ -39,4 +39,15 @@ lines, the cause and the fix.
      - not run
      - 9,251
 
-Records: `first synthesis and placement <2026-12-24-first-placement.rst>`_.
+   * - P2
+     - ``4c494c3``
+     - placement
+     - +19.8
+     - 0
+     - -0.1
+     - not recorded
+     - not run
+     - 9,254
+
+Records: `first synthesis and placement <2026-12-24-first-placement.rst>`_
+(S1, P1, P2).

@@ -11,7 +11,7 @@ at 1.0 GHz.
 
 ![placed layout](runs/place.png)
 
-The picture is the placement of run P1 (runs/README.rst): the SRAMs in grey,
+The picture is the placement of run P2 (runs/README.rst): the SRAMs in grey,
 the notch in the northeast, pins in magenta.
 
 **Status: not signed off.** The design has been synthesized and placed. Clock
@@ -26,15 +26,15 @@ clocks and estimated wire parasitics, so they are estimates.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 ps | +18.6 ps (placed, ideal clock) | P1 |
-| sibling-cost loop slack at SS | >= 0 ps | -1.8 ps (placed, ideal clock) | P1, scripts/loop_path.tcl |
-| hold at FF, 10 ps uncertainty | >= 0 ps | -0.4 ps (placed, ideal clock, before hold repair after the tree) | P1 |
+| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 ps | +19.8 ps (placed, ideal clock) | P2 |
+| sibling-cost loop slack at SS | >= 0 ps | +20.6 ps (placed, ideal clock) | P2, scripts/loop_path.tcl |
+| hold at FF, 10 ps uncertainty | >= 0 ps | -0.1 ps (placed, ideal clock, before hold repair after the tree) | P2 |
 | CTU throughput | <= 2,048 cycles | 2,048 cycles (`FIGURE ctu_cycles`) | bench `+test=workload` |
 | cost at the pins to the issue it shapes | <= 4 cycles | 2 cycles (`FIGURE cost_latency`) | bench `+test=cost_loop` |
-| SLVT share of cells | <= 25% | 7.3% (4,760 of 65,295) | P1, scripts/slvt_share.tcl |
-| density within 25 um of the inner corner (review R7) | | 41.1% | P1, scripts/corner_density.tcl |
+| SLVT share of cells | <= 25% | 7.4% (4,803 of 65,313) | P2, scripts/slvt_share.tcl |
+| density within 25 um of the inner corner (review R7) | | 41.1% | P2, scripts/corner_density.tcl |
 | cells | about 50,000 (sign-off bar 150,000) | 67,953 after synthesis | S1 |
-| utilization of the L at RTL freeze | 54% | not frozen yet; P1 has 50.4% on a side of 224.64 um, and its placed area gives 217.1 um at 54% | P1 |
+| utilization of the L at RTL freeze | 54% | not frozen yet; P2 has 50.4% on a side of 224.64 um, and its placed area gives 217.1 um at 54% | P2 |
 | static IR drop, each SRAM at 3 mW | <= 3% per rail | not run | |
 | clock-path slew | <= 80 ps (SDC), 60 ps at TT | not run (no clock tree yet) | |
 | DRC, LVS, antennas | clean | not run | |
@@ -100,8 +100,9 @@ committed files.
   `make signoff`; scan stitching and the scan shift simulation; the
   four-state simulation; clock-slew, skew and IR-drop scripts.
 - RTL freeze and the outline at freeze.
-- The sibling-cost loop misses by 1.8 ps in the placed estimate; the next
-  runs need that path placed tighter or its last stage in SLVT.
+- The sibling-cost loop meets timing by 20.6 ps before the tree (P2) after
+  missing by 1.8 ps in P1; the tree and the routed wires will take some of
+  that back.
 - Four mutants survive that change no output (listed in tb/README.rst).
 - A directed bench case for a cfg reset while a weight write waits on a long
   core reset (review finding S3) is not written yet; the reset runs assert
