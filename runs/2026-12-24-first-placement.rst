@@ -168,3 +168,36 @@ Not run or not checked
 Clock tree synthesis, routing, extraction and every sign-off check after
 placement were not run. Hold at FF is -0.4 ps before the tree and before
 hold repair, so it says little.
+
+Project checks on bad inputs
+----------------------------
+
+Each of the project's own checks was run once on an input made bad on
+purpose, in a scratch copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - scripts/check_floorplan.py
+     - P2's DEF with ``cost_value[5]`` moved 62 um up the notch edge
+     - ``FAIL: pin cost_value[5] at (112.12, 180.00) is not on the notch's
+       vertical edge within 20.0 um of the corner``, exit 1
+   * - scripts/corner_density.tcl
+     - a database name that does not exist
+     - ``Error: corner_density.tcl, 6 ORD-0007``, exit 1
+   * - scripts/lint.sh
+     - an injected syntax error, and an injected warning
+     - exit 1 on each
+   * - model/test_ppu_model.py
+     - the expected SSE of the worked example changed to 2,560,001
+     - ``AssertionError: 2560000 != 2560001``, exit 1
+   * - tests/gen_cases.py --check
+     - one line of ``prune/final.hex`` edited, one extra file
+     - ``prune/final.hex: differs``, ``workload/extra.hex: not generated``,
+       exit 1
+
+``scripts/slvt_share.tcl`` and ``scripts/loop_path.tcl`` have not yet been
+seen to fail on a bad input.
