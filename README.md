@@ -93,6 +93,10 @@ committed files.
 - Mutants: 26 of 30 in the all draw and 20 of 20 in control logic.
 - Synthesis and placement at 1.0 GHz with scan flops, clock gates, 5% OCV
   and uncertainty: setup within the period at SS before the tree.
+- `make ci` passed from a clean clone of commit `30662e1` with an empty
+  HOME, in 34 minutes with four sign-off threads; `signoff run --early` on
+  the placed database passes sdc, constrained, exceptions and taps in both
+  modes.
 
 ## Open
 
@@ -110,5 +114,7 @@ committed files.
 - In the cost_loop run at most three back-to-back costs in a row change the
   very next issue, because issues run ahead of costs (tb/README.rst explains
   why no legal stimulus gives a longer window).
+- CI takes 34 minutes, above the aim of 20: synthesis and global
+  placement take most of it.
 - The block has one flat level, so no flat timing across a hierarchy is
   needed.
