@@ -93,7 +93,7 @@ committed files.
 - Mutants: 26 of 30 in the all draw and 20 of 20 in control logic.
 - Synthesis and placement at 1.0 GHz with scan flops, clock gates, 5% OCV
   and uncertainty: setup within the period at SS before the tree.
-- `make ci` passed from a clean clone of commit `30662e1` with an empty
+- `make ci` passed from a clean clone of commit `2f68da8` (later commits change only documents and signoff/pending) with an empty
   HOME, in 34 minutes with four sign-off threads; `signoff run --early` on
   the placed database passes sdc, constrained, exceptions and taps in both
   modes.
