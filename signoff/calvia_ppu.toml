@@ -2,7 +2,7 @@ include = "signoff/calvia_ppu.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/calvia_ppu/1_synth.v"
+synth = "build/calvia_ppu/synth.v"
 odb = "build/calvia_ppu/6_final.odb"
 gds = "build/calvia_ppu/6_final.gds"
 
