@@ -76,8 +76,8 @@
       "+test=errors",
       "+test=reset_traffic +seed=1",
       "+test=reset_traffic +seed=2",
-      "+test=reset_transfer +phase=0",
-      "+test=reset_transfer +phase=1"
+      "+test=reset_transfer",
+      "+test=reset_wait"
     ]
   },
   "spec": "doc/plan.rst",

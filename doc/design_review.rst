@@ -60,8 +60,9 @@ top-level testbench are named by their plusargs.
      - Every ready, valid and acknowledge output is ANDed with its domain's
        asynchronously cleared synchronizer output; every clock gate's enable
        includes the reset.
-     - ``test=reset_traffic`` at random points in mid-traffic; the four-state
-       simulation of the control outputs after reset is not written yet
+     - ``test=reset_traffic`` at random points in mid-traffic, and the
+       four-state simulation of the control outputs after reset
+       (``scripts/four_state.sh``)
    * - R6
      - A clock tree built to 60 ps at TT reads about 87 ps at SS; an SRAM
        clock pin on a BUFx4 leaf reads 81 ps at TT.
@@ -145,5 +146,5 @@ top-level testbench are named by their plusargs.
        without reset, loaded only when a new request starts with request and
        synchronized done both low.
      - ``test=reset_transfer`` (both resets in every cycle of a weight
-       write); a directed case of a cfg reset while a write waits on a long
-       core reset is not written yet
+       write) and ``test=reset_wait`` (cfg resets at 55 timings against a
+       write that waits on a core reset of 120 to 400 cycles)

@@ -1,4 +1,4 @@
-include = "signoff/calvia_ppu.limits.toml"
+include = ["signoff/calvia_ppu.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 
 [files]

@@ -84,7 +84,7 @@ module calvia_ppu_tb;
   string test_name = "workload";
   string case_name = "";
   int unsigned seed = 1;
-  int phase_select = 0;
+  int phase_select = -1;
   int ctu_limit = 0;
   bit failed = 1'b0;
   bit checks_armed = 1'b0;
@@ -180,15 +180,22 @@ module calvia_ppu_tb;
   end
 
   // cfg_clk rises cfg_phase core periods after a core_clk edge
+  // A test moves the edges by setting cfg_shift, which stretches one low half once.
+  real cfg_shift = 0.0;
+
   initial begin
     int value;
-    if ($value$plusargs("phase=%d", value)) cfg_phase = (value == 0) ? 0.3 : 0.8;
+    if ($value$plusargs("phase=%d", value)) begin
+      phase_select = value;
+      cfg_phase = (value == 0) ? 0.3 : 0.8;
+    end
     #(core_period / 2.0 + cfg_phase * core_period);
     forever begin
       cfg_clk = 1'b1;
       #(cfg_period / 2.0);
       cfg_clk = 1'b0;
-      #(cfg_period / 2.0);
+      #(cfg_period / 2.0 + cfg_shift);
+      cfg_shift = 0.0;
     end
   end
 
@@ -267,6 +274,10 @@ module calvia_ppu_tb;
   int ready_mode = 0;
   int ready_mode_by_walk = 0;
   longint ready_high_until = 0;
+  bit prune_hold = 1'b0;
+  longint hold_low_until = 0;
+  longint hold_pulse_until = 0;
+  int prune_holds = 0;
   int ready_count = 0;
   int ready_spacing = 0;
   int ready_position = 0;
@@ -452,6 +463,23 @@ module calvia_ppu_tb;
     walk_last_mask[walk] = saved_mask;
     walk_issues[walk] = saved_issues;
     return reached;
+  endfunction
+
+  // the cost of issue `index` prunes a node, judged from the costs before it
+  function automatic bit cost_prunes(int index);
+    int walk;
+    int position;
+    int earlier;
+    int later;
+    walk = issue_walk[index];
+    position = index - walk_first[walk];
+    evaluate(walk, position);
+    earlier = 0;
+    for (int n = 0; n < NODE_COUNT; n++) earlier += state_pruned[n];
+    evaluate(walk, position + 1);
+    later = 0;
+    for (int n = 0; n < NODE_COUNT; n++) later += state_pruned[n];
+    return later > earlier;
   endfunction
 
   function automatic string describe_issue(int walk, int node, logic [5:0] mask, logic [31:0] budget);
@@ -673,7 +701,15 @@ module calvia_ppu_tb;
     int draw;
     mode = ready_mode;
     if (ready_mode_by_walk != 0) mode = 1 + (walk_cur % 3);
-    if (cycle < ready_high_until) mode = 0;
+    if (cycle < ready_high_until) begin
+      mode = 0;
+    end else if (cycle < hold_low_until) begin
+      dec_ready <= 1'b0;
+      return;
+    end else if (cycle < hold_pulse_until) begin
+      dec_ready <= (cycle % 3 == 0);
+      return;
+    end
     case (mode)
       0: dec_ready <= 1'b1;
 
@@ -851,6 +887,15 @@ module calvia_ppu_tb;
         if (cost_delay_max > 0) delay = next_random(random_core) % (cost_delay_max + 1);
         if (cost_long_percent > 0 && (next_random(random_core) % 100) < cost_long_percent) delay = 10 + next_random(random_core) % 20;
         if (cost_late_last && walk_case[issue_walk[issues_transferred]] == case_ctus - 1) delay = 1;
+
+        // A cost that prunes comes back late and finds the output buffer full, so the
+        // walker must skip out of a subtree it is inside and send a summary while blocked.
+        if (prune_hold && cycle >= ready_high_until && cost_prunes(issues_transferred)) begin
+          delay = 3;
+          hold_low_until = cycle + 8;
+          hold_pulse_until = cycle + 30;
+          prune_holds++;
+        end
         issue_ready[issues_transferred] = cycle + delay;
         issues_transferred++;
       end
@@ -1240,13 +1285,16 @@ module calvia_ppu_tb;
     int pruned_by_class [0:2];
     int qt_only_pairs;
     int saturated_unbounded;
+    int leaf_roots;
     int parent;
     cost_delay_max = 3;
     run_traffic("prune");
     foreach (pruned_by_class[c]) pruned_by_class[c] = 0;
     qt_only_pairs = 0;
     saturated_unbounded = 0;
+    leaf_roots = 0;
     for (int w = 0; w < walks_done; w++) begin
+      if (walk_issues[w] == 1 && !descends(0, issue_mask[walk_first[w]])) leaf_roots++;
       for (int j = 0; j < walk_issues[w]; j++) begin
         parent = parent_of(issue_node[walk_first[w] + j]);
         if (size_class(issue_node[walk_first[w] + j]) == 3 && issue_mask[walk_first[w] + j] == 6'h02
@@ -1259,11 +1307,12 @@ module calvia_ppu_tb;
         if (state_bound_known[n] && state_bound[n] == ALL_ONES && state_partial[n] == ALL_ONES && state_qt[n]) saturated_unbounded++;
       end
     end
-    $display("prunes at 128, 64, 32: %0d %0d %0d; QT-only 16x16 under QT-only 32x32: %0d; saturated all-ones bounds: %0d",
-             pruned_by_class[0], pruned_by_class[1], pruned_by_class[2], qt_only_pairs, saturated_unbounded);
+    $display("prunes at 128, 64, 32: %0d %0d %0d; QT-only 16x16 under QT-only 32x32: %0d; saturated all-ones bounds: %0d; roots without QT: %0d",
+             pruned_by_class[0], pruned_by_class[1], pruned_by_class[2], qt_only_pairs, saturated_unbounded, leaf_roots);
     if (pruned_by_class[0] == 0 || pruned_by_class[1] == 0 || pruned_by_class[2] == 0) fail("the prune case does not prune at every level");
     if (qt_only_pairs == 0) fail("the prune case issues no QT-only 16x16 node under a QT-only 32x32 node");
     if (saturated_unbounded == 0) fail("the prune case has no all-ones bound with a saturated partial cost");
+    if (leaf_roots == 0) fail("the prune case has no root without QT");
   endtask
 
   // every weight class, QP -12 and 63 against a negative threshold, both fallbacks
@@ -1272,7 +1321,9 @@ module calvia_ppu_tb;
     bit high_qp;
     bit negative_threshold;
     bit empty_allowed;
+    bit below_range;
     run_traffic("classes");
+    below_range = 1'b0;
     low_qp = 1'b0;
     high_qp = 1'b0;
     negative_threshold = 1'b0;
@@ -1280,13 +1331,14 @@ module calvia_ppu_tb;
     for (int w = 0; w < walks_done; w++) begin
       if (qp_mem[walk_case[w]][6:0] == 7'h74) low_qp = 1'b1;
       if (qp_mem[walk_case[w]][6:0] == 7'h3f) high_qp = 1'b1;
+      if ($signed(qp_mem[walk_case[w]][6:0]) < -12) below_range = 1'b1;
     end
     for (int i = 0; i < config_count; i++) begin
       if (config_mem[i][43:32] == ADDR_QP_THRESHOLD && config_mem[i][6]) negative_threshold = 1'b1;
       if (config_mem[i][43:32] >= ADDR_ALLOWED && config_mem[i][43:32] < ADDR_ALLOWED + 8 && config_mem[i][5:0] == 6'h0) empty_allowed = 1'b1;
     end
-    if (!low_qp || !high_qp || !negative_threshold || !empty_allowed)
-      fail("the classes case lacks QP -12, QP 63, a negative QP_THRESHOLD or an empty ALLOWED");
+    if (!low_qp || !high_qp || !below_range || !negative_threshold || !empty_allowed)
+      fail("the classes case lacks QP -12, QP 63, a QP below -12, a negative QP_THRESHOLD or an empty ALLOWED");
   endtask
 
   // stalls on every interface
@@ -1302,6 +1354,7 @@ module calvia_ppu_tb;
     cost_delay_max = 6;
     cost_long_percent = 5;
     ready_mode_by_walk = 1;
+    prune_hold = 1'b1;
     start_feed(0, count);
     enable_block();
 
@@ -1324,6 +1377,7 @@ module calvia_ppu_tb;
     wait_walks(count, 40000 * count);
     traffic_end_checks(count, 32'h0);
     report_traffic();
+    $display("%0d pruning costs returned with the output buffer held full", prune_holds);
   endtask
 
   // framing errors, cost-node mismatch and unexpected cost
@@ -1785,29 +1839,29 @@ module calvia_ppu_tb;
     weight_known[0] = data;
   endtask
 
-  task automatic test_reset_transfer();
+  // cfg_clk edges moved to `phase` core periods after a core_clk edge, with no access in flight
+  task automatic set_cfg_phase(real phase);
+    real step;
+    step = phase - cfg_phase;
+    if (step < 0.0) step += 1.0;
+    cfg_shift = step * core_period;
+    wait_cfg_edges(2);
+    cfg_phase = phase;
+  endtask
+
+  task automatic transfer_sweep(inout int iteration);
     real start;
     real duration;
     logic [31:0] data;
     bit answered;
-    int iteration;
-    int positions;
-
-    initial_reset();
-    weight_known[0] = 32'h1111_2222;
-    weight_known[1] = 32'h3333_4444;
-    reg_write(ADDR_WEIGHT + 4 * 3 + 1, weight_known[0]);
-    reg_write(ADDR_WEIGHT + 4 * 200 + 2, weight_known[1]);
 
     // an undisturbed transfer sets the sweep
     @(posedge cfg_clk);
     start = $realtime + cfg_period;
     reg_access(1'b1, ADDR_WEIGHT + 4 * 3 + 1, weight_known[0], 2, data, answered);
     duration = $realtime - start;
-    $display("register transfer: %0.1f ns from request to the fall of reg_ack", duration);
+    $display("cfg_clk %0.1f core periods after core_clk: %0.1f ns from request to the fall of reg_ack", cfg_phase, duration);
 
-    iteration = 0;
-    positions = 0;
     for (int kind = 0; kind < 3; kind++) begin
       for (int write = 0; write < 2; write++) begin
         for (real offset = -26.0; offset < duration + 6.0; offset += core_period) begin
@@ -1838,8 +1892,177 @@ module calvia_ppu_tb;
       reg_expect(ADDR_QP_THRESHOLD, 32'h40 + step, "QP_THRESHOLD written during a core reset");
       iteration++;
     end
+  endtask
+
+  task automatic test_reset_transfer();
+    int iteration;
+
+    initial_reset();
+    weight_known[0] = 32'h1111_2222;
+    weight_known[1] = 32'h3333_4444;
+    reg_write(ADDR_WEIGHT + 4 * 3 + 1, weight_known[0]);
+    reg_write(ADDR_WEIGHT + 4 * 200 + 2, weight_known[1]);
+
+    // with no +phase, the sweep runs at 0.3 and then at 0.8 core periods
+    iteration = 0;
+    if (phase_select >= 0) begin
+      transfer_sweep(iteration);
+    end else begin
+      set_cfg_phase(0.3);
+      transfer_sweep(iteration);
+      set_cfg_phase(0.8);
+      transfer_sweep(iteration);
+    end
     $display("%0d reset positions, %0d core resets", iteration, core_resets);
     reg_expect(ADDR_ERROR, 32'h0, "ERROR after the reset sweep");
+  endtask
+
+  // A cfg reset while a weight write waits on a long core reset
+  localparam logic [11:0] WAIT_TARGET = ADDR_WEIGHT + 4 * 7 + 2;
+  localparam logic [11:0] WAIT_FOLLOW = ADDR_WEIGHT + 4 * 9 + 1;
+  localparam logic [11:0] WAIT_JUNK = ADDR_WEIGHT + 4 * 100 + 3;
+
+  logic [11:0] wait_address [0:5];
+  logic [31:0] wait_known [0:5];
+  int wait_performed = 0;
+  int wait_dropped = 0;
+
+  task automatic wait_iteration(int core_cycles, real cut, real cfg_length, int follow, int iteration);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] follow_value;
+    logic [31:0] data;
+    real core_end;
+    bit answered;
+    bit follow_answered;
+    bit reset_over;
+    bit standing;
+    string what;
+
+    old_value = wait_known[0];
+    new_value = 32'h7a00_0000 + iteration * 32'h0001_0101;
+    follow_value = 32'h3b00_0000 + iteration;
+    reset_over = 1'b0;
+    what = $sformatf("cfg reset %0.1f ns into a %0d-cycle core reset for %0.1f ns, %s after it", cut, core_cycles, cfg_length,
+                     follow == 0 ? "nothing" : follow == 1 ? "a write" : "a read");
+
+    // core reset at a point that moves across the cfg_clk period
+    @(posedge cfg_clk);
+    #(0.1 + (iteration % 5) * 0.97);
+    core_end = $realtime + core_cycles * core_period;
+    fork
+      core_reset_pulse(core_cycles);
+
+      // the cfg reset, with other values on the request pins while it lasts
+      begin
+        #(cut);
+        standing = reg_req;
+        cfg_rst_n = 1'b0;
+        #0.2;
+        reg_we = 1'b1;
+        reg_addr = WAIT_JUNK;
+        reg_wdata = 32'hbad0_0000 + iteration;
+        #(cfg_length - 0.2);
+        cfg_rst_n = 1'b1;
+        reset_over = 1'b1;
+      end
+
+      // the write, then an access in the first cfg_clk cycle after the cfg reset
+      begin
+        #(3.0 * cfg_period);
+        reg_access(1'b1, WAIT_TARGET, new_value, iteration % 3, data, answered);
+        if (answered && last_ack_time < core_end)
+          fail($sformatf("%s: write acknowledged %0.1f ns before the core reset ended", what, core_end - last_ack_time));
+        wait (reset_over);
+        case (follow)
+          1: begin
+            reg_access(1'b1, WAIT_FOLLOW, follow_value, 0, data, follow_answered);
+            if (!follow_answered) fail({what, ": the write after the cfg reset was not answered"});
+            if (last_ack_time < core_end) fail({what, ": the write after the cfg reset was acknowledged inside the core reset"});
+            wait_known[1] = follow_value;
+          end
+          2: begin
+            reg_access(1'b0, WAIT_FOLLOW, '0, 0, data, follow_answered);
+            if (!follow_answered) fail({what, ": the read after the cfg reset was not answered"});
+            if (data !== wait_known[1])
+              fail($sformatf("%s: the read after the cfg reset gave %08h, expected %08h", what, data, wait_known[1]));
+          end
+          default: ;
+        endcase
+      end
+    join
+
+    // performed once or not at all, at its own address with its own data, and nothing else changed
+    if (!standing && !answered) fail({what, ": write requested outside the cfg reset not answered"});
+    reg_read(WAIT_TARGET, data);
+    if (answered && data !== new_value)
+      fail($sformatf("%s: acknowledged write left %08h, expected %08h", what, data, new_value));
+    if (data !== new_value && data !== old_value)
+      fail($sformatf("%s: word holds %08h, neither the old %08h nor the written %08h", what, data, old_value, new_value));
+    if (standing && data === new_value) wait_performed++;
+    if (standing && data !== new_value) wait_dropped++;
+    wait_known[0] = data;
+    for (int i = 1; i < 6; i++) begin
+      reg_expect(wait_address[i], wait_known[i], $sformatf("%s: word %03h", what, wait_address[i]));
+    end
+  endtask
+
+  task automatic test_reset_wait();
+    int iteration;
+    int core_cycles;
+    real cut;
+    real overlap;
+
+    initial_reset();
+    wait_address[0] = WAIT_TARGET;
+    wait_address[1] = WAIT_FOLLOW;
+    wait_address[2] = WAIT_JUNK;
+    wait_address[3] = WAIT_TARGET - 2;
+    wait_address[4] = WAIT_TARGET - 1;
+    wait_address[5] = WAIT_TARGET + 1;
+    for (int i = 0; i < 6; i++) begin
+      wait_known[i] = 32'h0c00_0000 + 32'h0101_0101 * i;
+      reg_write(wait_address[i], wait_known[i]);
+    end
+    iteration = 0;
+
+    // the cfg reset inside core resets of three lengths, from before the request to long after it
+    for (int length = 0; length < 3; length++) begin
+      core_cycles = (length == 0) ? 120 : (length == 1) ? 200 : 400;
+      for (int step = 0; step < 8; step++) begin
+        cut = 15.2 + 2.9 * step * (step + 1) / 2.0;
+        wait_iteration(core_cycles, cut, 4.0 * cfg_period, iteration % 3, iteration);
+        iteration++;
+      end
+    end
+    $display("cfg reset inside the core reset: of the writes it cut, %0d performed and %0d dropped", wait_performed, wait_dropped);
+    wait_performed = 0;
+    wait_dropped = 0;
+
+    // the cfg reset over the release of the core reset, then both released together
+    for (int step = 0; step < 6; step++) begin
+      cut = 25.0 + 1.3 * step;
+      overlap = (step < 3) ? 2.3 + 5.7 * step : 0.0;
+      wait_iteration(200, cut, 200.0 * core_period - cut + overlap, iteration % 3, iteration);
+      iteration++;
+    end
+    $display("cfg reset over the core release or released with it: of the writes it cut, %0d performed and %0d dropped",
+             wait_performed, wait_dropped);
+    wait_performed = 0;
+    wait_dropped = 0;
+
+    // the cfg reset asserted around the release of the core reset, when the core may just have taken the request
+    for (real offset = -30.0; offset < 12.0; offset += 1.7) begin
+      wait_iteration(160, 160.0 * core_period + offset, 4.0 * cfg_period, iteration % 3, iteration);
+      iteration++;
+    end
+    $display("cfg reset around the core release: of the writes it cut, %0d performed and %0d dropped", wait_performed, wait_dropped);
+    $display("%0d reset positions", iteration);
+
+    // the port and the register bank still work
+    reg_write(ADDR_QP_THRESHOLD, 32'h2b);
+    reg_expect(ADDR_QP_THRESHOLD, 32'h2b, "QP_THRESHOLD after the reset sequence");
+    reg_expect(ADDR_ERROR, 32'h0, "ERROR after the reset sequence");
   endtask
 
   initial begin
@@ -1862,6 +2085,7 @@ module calvia_ppu_tb;
       "registers": begin watchdog_ns = 400000.0; test_registers(); end
       "reset_traffic": begin watchdog_ns = 400000.0; test_reset_traffic(); end
       "reset_transfer": begin watchdog_ns = 400000.0; test_reset_transfer(); end
+      "reset_wait": begin watchdog_ns = 400000.0; test_reset_wait(); end
       default: fail({"unknown test ", test_name});
     endcase
     bench_pass();

@@ -567,13 +567,19 @@ def prune_scenario():
     costs = {0: decoy_row(ns=10), 1: decoy_row(ns=20), 2: decoy_row(ns=30),
              3: decoy_row(ns=5), 4: decoy_row(ns=40)}
     ctus.append((codes, masks, costs))
+
+    # CTU 4: a root without QT, the whole walk one issue
+    codes = {index: 60 for index in sixteen}
+    masks = {0: NS}
+    costs = {0: decoy_row(ns=777)}
+    ctus.append((codes, masks, costs))
     return ctus
 
 
 def prune_case():
     rng = random.Random(4242)
     qp_threshold = 0
-    qps = [32, 30, 34, 36]
+    qps = [32, 30, 34, 36, 33]
     scenario = prune_scenario()
     pictures = [tile_picture(codes, rng) for codes, _, _ in scenario]
     classes = used_classes(qps, qp_threshold)
@@ -609,7 +615,7 @@ def prune_case():
         for index, mask in masks.items():
             if prediction.masks[index] != mask:
                 raise ValueError(f"node {index} has mask {prediction.masks[index]:#x}, not {mask:#x}")
-    first, second, third, fourth = (outcome for _, _, outcome, _ in results)
+    first, second, third, fourth, fifth = (outcome for _, _, outcome, _ in results)
     expect(first.final_costs[2] == 300 and first.final_costs[1] == 1000, "worked example")
     expect(first.final_costs[23] == 1900 and first.final_costs[43] == ALL_ONES, "QT-only nodes")
     expect(first.root_cost == 2_000_000 and 0 in first.pruned, "root pruned on a saturated child")
@@ -619,6 +625,7 @@ def prune_case():
     expect(third.final_costs[23] == 999 and third.final_costs[17] == 1000, "prune at exactly the bound")
     expect([third.prune_points[third.pruned.index(n)] for n in (2, 7, 12, 17)] == [3, 9, 15, 21],
            "32x32 nodes pruned at each of their children")
+    expect(fifth.root_cost == 777 and fifth.issue_status.count(model.ISSUE_MUST) == 1, "root that does not descend")
     return case
 
 
@@ -654,6 +661,13 @@ def classes_case():
     for picture, qp in zip(pictures, qps):
         prediction = model.aggregate_ctu(model.beats_from_picture(picture), qp, configuration)
         costs.append(rate_distortion_costs(prediction, qp, rng))
+
+    # A QP below the port's range takes input 10 to zero. It comes last, so the
+    # weight sets and the first four CTUs stay as they were.
+    qps.append(-64)
+    pictures.append(natural_picture(rng))
+    prediction = model.aggregate_ctu(model.beats_from_picture(pictures[-1]), qps[-1], configuration)
+    costs.append(rate_distortion_costs(prediction, qps[-1], rng))
     return Case("classes", qps, pictures, writes, costs)
 
 
