@@ -4,6 +4,7 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR ?= $(PROJECT_ROOT)/build/calvia_ppu
 FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 export PROJECT_ROOT BUILD_DIR FLOW_HOME
 
@@ -31,6 +32,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/calvia_ppu/base
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: FORCE ci synth floorplan pdn scan place global-place ci-flow check-floorplan \
+        stitch cts global-route route final gds clock-tree utilization scan-shift \
         slvt-share loop-path corner-density picture clean
 
 synth: $(BUILD_DIR)/synth.v
@@ -40,7 +42,12 @@ $(eval $(call stamp_rule,floorplan,$(PROJECT_ROOT)/flow/floorplan.tcl $(LOAD)))
 $(eval $(call stamp_rule,pdn,$(PROJECT_ROOT)/flow/pdn.tcl $(LOAD)))
 $(eval $(call stamp_rule,scan,$(PROJECT_ROOT)/flow/scan_replace.tcl $(LOAD)))
 $(eval $(call stamp_rule,global_place,$(PROJECT_ROOT)/flow/global_place.tcl $(CONSTRAINTS) $(LOAD)))
+$(eval $(call stamp_rule,scan_stitch,$(PROJECT_ROOT)/flow/scan_stitch.tcl $(LOAD)))
 $(eval $(call stamp_rule,place,$(PROJECT_ROOT)/flow/place.tcl $(CONSTRAINTS) $(LOAD)))
+$(eval $(call stamp_rule,cts,$(PROJECT_ROOT)/flow/cts.tcl $(CONSTRAINTS) $(LOAD)))
+$(eval $(call stamp_rule,global_route,$(PROJECT_ROOT)/flow/global_route.tcl $(CONSTRAINTS) $(LOAD)))
+$(eval $(call stamp_rule,route,$(PROJECT_ROOT)/flow/detail_route.tcl $(LOAD)))
+$(eval $(call stamp_rule,final,$(PROJECT_ROOT)/flow/final.tcl $(CONSTRAINTS) $(LOAD)))
 
 $(BUILD_DIR)/synth.v: $(STAMPS)/synth.sum
 	rm -rf $(ORFS_WORK)
@@ -72,8 +79,51 @@ global-place: $(BUILD_DIR)/global_place.odb
 $(BUILD_DIR)/global_place.odb: $(BUILD_DIR)/scan.odb $(STAMPS)/global_place.sum
 	$(STAGE) global_place
 
-$(BUILD_DIR)/place.odb: $(BUILD_DIR)/global_place.odb $(STAMPS)/place.sum
+# Scan chains are stitched by location once cells have their places
+stitch: $(BUILD_DIR)/stitched.odb
+
+$(BUILD_DIR)/stitched.odb: $(BUILD_DIR)/global_place.odb $(STAMPS)/scan_stitch.sum
+	$(STAGE) scan_stitch
+
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/stitched.odb $(STAMPS)/place.sum
 	$(STAGE) place
+
+# Clock tree, routing and the final database
+cts: $(BUILD_DIR)/cts.odb
+global-route: $(BUILD_DIR)/global_route.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(STAMPS)/cts.sum
+	$(STAGE) cts
+
+$(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(STAMPS)/global_route.sum
+	$(STAGE) global_route
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb $(STAMPS)/route.sum
+	$(STAGE) detail_route
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/route.odb $(STAMPS)/final.sum
+	$(STAGE) final
+
+# GDS: the DEF streamed by KLayout with the kit's cell layouts.  The
+# SRAM has no layout in the kit and stays an empty cell.
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(BUILD_DIR)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(BUILD_DIR)/klayout_tech.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  --reference-dir $(BUILD_DIR)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt
+	klayout -zz -rd design_name=calvia_ppu -rd in_def=$(BUILD_DIR)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.new \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" -rd allow_empty="fakeram.*" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/gds.log 2>&1 \
+	  || (tail -n 20 $(BUILD_DIR)/logs/gds.log; exit 1)
+	mv $@.new $@
 
 # Checks and figures
 check-floorplan: $(BUILD_DIR)/global_place.odb
@@ -87,6 +137,25 @@ corner-density: $(BUILD_DIR)/place.odb
 
 loop-path: $(BUILD_DIR)/place.odb
 	DATABASE=place $(STAGE) $(PROJECT_ROOT)/scripts/loop_path.tcl
+
+# Clock tree figures in both modes at every corner.  CLOCK_DATABASE names
+# the stage, and SPEF its extracted parasitics once the design is routed.
+CLOCK_DATABASE ?= cts
+clock-tree: $(BUILD_DIR)/$(CLOCK_DATABASE).odb
+	status=0; for mode in func shift; do \
+	  DATABASE=$(CLOCK_DATABASE) MODE=$$mode CORNERS="slow typical fast" SPEF="$(SPEF)" \
+	    THREADS=4 LOG_NAME=clock_tree_$(CLOCK_DATABASE)_$$mode \
+	    $(STAGE) $(PROJECT_ROOT)/scripts/clock_tree.tcl || status=1; \
+	done; exit $$status
+
+# Shift through every chain of the final netlist
+scan-shift: $(BUILD_DIR)/6_final.odb
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/scan_shift.py $(BUILD_DIR)/final.v \
+	  $(BUILD_DIR)/reports/scan_chains.txt $(BUILD_DIR)/scan_shift
+
+UTILIZATION_DATABASE ?= place
+utilization: $(BUILD_DIR)/$(UTILIZATION_DATABASE).odb
+	DATABASE=$(UTILIZATION_DATABASE) THREADS=1 $(STAGE) $(PROJECT_ROOT)/scripts/utilization.tcl
 
 picture: $(BUILD_DIR)/place.odb
 	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/picture.py $(BUILD_DIR)/place.def $(BUILD_DIR)/place.png
@@ -116,7 +185,8 @@ ci:
 	$(PYTHON_EXE) $(PROJECT_ROOT)/model/test_ppu_model.py
 	$(PYTHON_EXE) $(PROJECT_ROOT)/tests/gen_cases.py --check
 	bash $(PROJECT_ROOT)/scripts/lint.sh
-	signoff run signoff/calvia_ppu.toml --only lock,design,bench,mutants \
+	bash $(PROJECT_ROOT)/scripts/four_state.sh
+	signoff run signoff/calvia_ppu.toml --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/ci-function -j $(SIGNOFF_THREADS)
 	$(MAKE) ci-flow
 	signoff run signoff/calvia_ppu.toml --early $(BUILD_DIR)/global_place.odb \

@@ -125,6 +125,8 @@ proc ports {pattern} {
 
 # Spreads the ports evenly from one point to another along a die edge,
 # alternating between the two layers given, with the pin shape inside the die.
+# Each pin is centred on the nearest routing track of its layer, which the
+# detailed router needs for pin access.
 proc place_edge {names edge position from to layers} {
   set count [llength $names]
   set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
@@ -132,8 +134,16 @@ proc place_edge {names edge position from to layers} {
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set along [expr {$from + $index * $step}]
-    set width [expr {[[[[ord::get_db] getTech] findLayer $layer] getWidth] / 1000.0}]
+    set layer_object [[[ord::get_db] getTech] findLayer $layer]
+    set grid [$::block findTrackGrid $layer_object]
+    set tracks [expr {$edge in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+    set target [expr {round(($from + $index * $step) * $::dbu)}]
+    set nearest [lindex $tracks 0]
+    foreach track $tracks {
+      if {abs($track - $target) < abs($nearest - $target)} { set nearest $track }
+    }
+    set along [expr {$nearest / double($::dbu)}]
+    set width [expr {[$layer_object getWidth] / double($::dbu)}]
     switch $edge {
       west  { set location [list [expr {$position + $depth / 2}] $along]; set size [list $depth $width] }
       east  { set location [list [expr {$position - $depth / 2}] $along]; set size [list $depth $width] }

@@ -10,13 +10,19 @@ foreach vt {L R SL} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 
-# Slow and fast corners, quiet about the kit's known Liberty mismatches
+# Liberty by corner, quiet about the kit's known Liberty mismatches
 suppress_message STA 1212
 suppress_message STA 1140
 suppress_message STA 1111
-define_corners slow fast
+# CORNERS picks some of slow, typical and fast; a timing view is written
+# with one corner loaded, since with several the fast view takes the slow
+# clock-to-output.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
+define_corners {*}$corners
 set lib_dir $platform/lib/NLDM
-foreach {corner tag} {slow SS fast FF} {
+set corner_tags {slow SS typical TT fast FF}
+foreach corner $corners {
+  set tag [dict get $corner_tags $corner]
   foreach vt {LVT RVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
                    OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
@@ -39,6 +45,26 @@ proc setup_design {} {
   source $::platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+}
+
+# Worst slack of a corner, which report_worst_slack can't take
+proc worst_slack {corner delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc report_slack {file} {
+  set out [open $file w]
+  foreach corner $::corners {
+    puts $out [format "%s setup %.1f ps, hold %.1f ps" $corner \
+      [worst_slack $corner max] [worst_slack $corner min]]
+  }
+  close $out
+  report_tns -digits 1 >> $file
 }
 
 proc write_stage {name} {

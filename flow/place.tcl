@@ -1,5 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/load.tcl
-read_stage global_place
+read_stage stitched
 read_constraints
 
 set reports $build/reports
@@ -38,21 +38,7 @@ global_connect
 estimate_parasitics -placement
 
 # Reports at each corner
-proc worst_slack {corner delay} {
-  set worst ""
-  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} { set worst $slack }
-  }
-  return $worst
-}
-
-set file [open $reports/place_slack.rpt w]
-foreach corner {slow fast} {
-  puts $file [format "%s setup %.1f ps, hold %.1f ps" $corner [worst_slack $corner max] [worst_slack $corner min]]
-}
-close $file
-report_tns -digits 1 >> $reports/place_slack.rpt
+report_slack $reports/place_slack.rpt
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $reports/place_paths_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/place_hold_fast.rpt

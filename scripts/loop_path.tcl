@@ -1,12 +1,20 @@
 # The sibling-cost loop's own path at SS: from the walker's cost input
 # register through the walker to its issue register (the decision output
 # register and its skid entry).  Run inside OpenROAD with DATABASE naming a
-# stage database under BUILD_DIR.
+# stage database under BUILD_DIR, and SPEF naming its extracted parasitics
+# once the design is routed; fails on a negative slack.
 
 source $::env(PROJECT_ROOT)/flow/load.tcl
 read_stage $::env(DATABASE)
+if {[[ord::get_db_block] findInst clkbuf_0_core_clk] ne "NULL"} {
+  set ::clock_tree_built 1
+}
 read_sdc $project/constraints/func.sdc
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Synthesis names a register after the output that it drives, so the
 # registers are found by their module instance.
@@ -43,3 +51,6 @@ puts "loop path: $startpoint -> $endpoint"
 puts [format "FIGURE loop_slack_ss_ps %.1f" $slack]
 puts [format "FIGURE cost_register_worst_slack_ss_ps %.1f" $walker_slack]
 puts "report: $report"
+if {$slack < 0} {
+  error [format "loop path misses timing at SS by %.1f ps" [expr {-$slack}]]
+}
