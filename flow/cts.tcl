@@ -1,0 +1,168 @@
+source $::env(PROJECT_ROOT)/flow/load.tcl
+read_stage [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "place"}]
+read_constraints
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build/reports
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Clock wires are estimated on M5, where the tree is routed, instead of
+# the platform's average of 51 ohm/um.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins are taken off the tree while it is built.  Left on, the
+# builder puts the seven macros on a tree of their own, balanced to their
+# insertion delay instead of the registers'.
+set sram_clock_net [$block findNet core_clk]
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] ne $sram_clock_net} {
+    error "SRAM [$inst getName] is not clocked by core_clk"
+  }
+  $pin disconnect
+  lappend srams $inst
+}
+
+# Tree.  The builder is characterized to 60 ps so that the tree meets the
+# SDC's 80 ps at SS, and gated and free branches get the same number of
+# levels.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+repair_clock_inverters
+configure_cts_characterization -max_slew 60
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
+  -distance_between_buffers 40 -balance_levels -repair_clock_nets
+
+# A BUFx12 at x, y (dbu) that takes over every load of a clock net
+proc insert_repeater {net x y name} {
+  set buffer [odb::dbInst_create $::block [$::db findMaster BUFx12_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Long clock wires get a repeater every 35 um or so, from the driver's
+# end towards the loads.
+proc buffer_wire {net from to name} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / (35.0 * $::dbu))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / ($count + 1)}]
+    set net [insert_repeater $net [expr {$x0 + $share * ($x1 - $x0)}] \
+      [expr {$y0 + $share * ($y1 - $y0)}] ${name}_$index]
+  }
+  return $count
+}
+
+# SRAM leaf buffers.  Each SRAM gets a buffer of its own beside the
+# nearest core_clk leaf buffer, driven from the same net, so that it sits
+# at the leaves' depth, and the wire from there to its pin is buffered.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*_core_clk [$inst getName]]} { lappend leaves $inst }
+}
+if {![llength $leaves]} { error "no core_clk leaf buffers found after the tree" }
+
+set sram_buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set nearest ""
+  set best 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  set feed [[$nearest findITerm A] getNet]
+  set name [string map {. _} [$sram getName]]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_sram_$name]
+  set net [odb::dbNet_create $block clknet_sram_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lassign [$nearest getLocation] leaf_x leaf_y
+  $buffer setLocation $leaf_x $leaf_y
+  $buffer setPlacementStatus PLACED
+  set repeaters [buffer_wire $net [list $leaf_x $leaf_y] [list $x $y] clkbuf_sram_${name}_wire]
+  puts [format "SRAM %s clocked beside %s, %.1f um away, %d repeaters" [$sram getName] \
+    [$nearest getName] [expr {$best / double($dbu)}] $repeaters]
+}
+
+# Trunks.  The builder puts the root buffer at the sinks' centroid, which
+# left 125 um of core_clk wire on the port's driver.  Each port gets a
+# buffer beside its pin, and the wire to the root is buffered.
+foreach clock {core_clk cfg_clk} {
+  set box [[$block findBTerm $clock] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {3 * $dbu}]
+  set net [insert_repeater [$block findNet $clock] $x $y clkbuf_port_$clock]
+  set loads 0
+  set load_x 0
+  set load_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] load_x_one load_y_one
+    incr load_x $load_x_one
+    incr load_y $load_y_one
+    incr loads
+  }
+  set repeaters [buffer_wire $net [list $x $y] \
+    [list [expr {$load_x / $loads}] [expr {$load_y / $loads}]] clkbuf_trunk_$clock]
+  puts "$clock trunk: $repeaters repeaters"
+}
+global_connect
+
+# Legal placement of the tree, then timing with the tree built.  The
+# constraints are read again so that port budgets count from the mean
+# arrival of the built tree.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+report_clock_skew -digits 1 > $reports/cts_skew.rpt
+report_clock_min_period >> $reports/cts_skew.rpt
+report_worst_slack -max -digits 1 > $reports/cts_pre_repair.rpt
+report_worst_slack -min -digits 1 >> $reports/cts_pre_repair.rpt
+report_tns -digits 1 >> $reports/cts_pre_repair.rpt
+
+# Setup at both corners, then hold.  The SRAM inputs take most of the hold
+# buffers.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+report_slack $reports/cts_slack.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/cts_paths_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/cts_hold_fast.rpt
+report_design_area
+write_stage cts
