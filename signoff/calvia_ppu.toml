@@ -33,3 +33,36 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# Register port handshake between cfg_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req_level", "u_regbank.done_level"]
+reason = "request and done levels of the four-phase handshake, each through a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.req_addr", "u_cfg_port.req_wdata", "u_cfg_port.req_we"]
+reason = "held in the cfg front end from before the request level rises until the synchronized done level falls, and read by the core only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regbank.rdata_hold"]
+to = ["u_cfg_port.reg_rdata"]
+reason = "held by the core from before its done level rises, and loaded into reg_rdata only on the synchronized done"
+
+# Resets, asserted asynchronously and released through their own domain's
+# synchronizer; scan mode takes both from the pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.sync_stages"]
+modes = ["func"]
+reason = "core reset pin, released through the two-flop reset synchronizer of core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.sync_stages"]
+modes = ["func"]
+reason = "register port reset pin, released through the two-flop reset synchronizer of cfg_clk"
