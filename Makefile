@@ -33,7 +33,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: FORCE ci synth floorplan pdn scan place global-place ci-flow check-floorplan \
         stitch cts global-route route final gds clock-tree utilization scan-shift \
-        slvt-share loop-path corner-density picture clean
+        slvt-share loop-path corner-density picture clean signoff four-state check-floorplan-final views
 
 synth: $(BUILD_DIR)/synth.v
 
@@ -118,25 +118,60 @@ $(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	  --reference-dir $(BUILD_DIR)
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt
-	klayout -zz -rd design_name=calvia_ppu -rd in_def=$(BUILD_DIR)/6_final.def \
+	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=calvia_ppu -rd in_def=$(BUILD_DIR)/6_final.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.new \
-	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" -rd allow_empty="fakeram.*" \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/gds.log 2>&1 \
 	  || (tail -n 20 $(BUILD_DIR)/logs/gds.log; exit 1)
 	mv $@.new $@
+
+# Hand-off views for the transcoder top, from the final database.  The
+# extraction runs first: the timing views read its SPEF and the mode
+# constraints measure the clock arrivals on it.  Each Liberty corner has a
+# session of its own.
+VIEWS := $(BUILD_DIR)/views
+
+$(eval $(call stamp_rule,views_abstract,$(PROJECT_ROOT)/flow/views_abstract.tcl $(LOAD)))
+$(eval $(call stamp_rule,views_extract,$(PROJECT_ROOT)/flow/views_extract.tcl $(CONSTRAINTS) $(LOAD)))
+$(eval $(call stamp_rule,views_timing,$(PROJECT_ROOT)/flow/views_timing.tcl $(CONSTRAINTS) $(LOAD)))
+
+views: $(VIEWS)/calvia_ppu.lef $(VIEWS)/calvia_ppu.v \
+       $(VIEWS)/calvia_ppu_ss.lib $(VIEWS)/calvia_ppu_tt.lib $(VIEWS)/calvia_ppu_ff.lib \
+       $(VIEWS)/calvia_ppu_func.sdc $(VIEWS)/calvia_ppu_shift.sdc
+
+$(VIEWS)/calvia_ppu.lef: $(BUILD_DIR)/6_final.odb $(STAMPS)/views_abstract.sum
+	DATABASE=6_final $(STAGE) views_abstract
+
+# The netlist is written last, after the three SPEF files.
+$(VIEWS)/calvia_ppu.v: $(BUILD_DIR)/6_final.odb $(STAMPS)/views_extract.sum
+	DATABASE=6_final $(STAGE) views_extract
+
+$(VIEWS)/calvia_ppu_%.sdc: $(VIEWS)/calvia_ppu.v
+	DATABASE=6_final MODE=$* LOG_NAME=views_sdc_$* $(STAGE) views_extract
+
+$(VIEWS)/calvia_ppu_ss.lib: $(VIEWS)/calvia_ppu.v $(STAMPS)/views_timing.sum
+	DATABASE=6_final CORNERS=slow LOG_NAME=views_timing_slow $(STAGE) views_timing
+
+$(VIEWS)/calvia_ppu_tt.lib: $(VIEWS)/calvia_ppu.v $(STAMPS)/views_timing.sum
+	DATABASE=6_final CORNERS=typical LOG_NAME=views_timing_typical $(STAGE) views_timing
+
+$(VIEWS)/calvia_ppu_ff.lib: $(VIEWS)/calvia_ppu.v $(STAMPS)/views_timing.sum
+	DATABASE=6_final CORNERS=fast LOG_NAME=views_timing_fast $(STAGE) views_timing
 
 # Checks and figures
 check-floorplan: $(BUILD_DIR)/global_place.odb
 	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/check_floorplan.py $(BUILD_DIR)/global_place.def
 
-slvt-share: $(BUILD_DIR)/place.odb
-	DATABASE=place $(STAGE) $(PROJECT_ROOT)/scripts/slvt_share.tcl
+CHECK_DATABASE ?= place
 
-corner-density: $(BUILD_DIR)/place.odb
-	DATABASE=place $(STAGE) $(PROJECT_ROOT)/scripts/corner_density.tcl
+slvt-share: $(BUILD_DIR)/$(CHECK_DATABASE).odb
+	DATABASE=$(CHECK_DATABASE) $(STAGE) $(PROJECT_ROOT)/scripts/slvt_share.tcl
 
-loop-path: $(BUILD_DIR)/place.odb
-	DATABASE=place $(STAGE) $(PROJECT_ROOT)/scripts/loop_path.tcl
+corner-density: $(BUILD_DIR)/$(CHECK_DATABASE).odb
+	DATABASE=$(CHECK_DATABASE) $(STAGE) $(PROJECT_ROOT)/scripts/corner_density.tcl
+
+loop-path: $(BUILD_DIR)/$(CHECK_DATABASE).odb
+	DATABASE=$(CHECK_DATABASE) $(if $(SPEF),SPEF=$(SPEF)) $(STAGE) $(PROJECT_ROOT)/scripts/loop_path.tcl
 
 # Clock tree figures in both modes at every corner.  CLOCK_DATABASE names
 # the stage, and SPEF its extracted parasitics once the design is routed.
@@ -175,6 +210,29 @@ ci-flow: $(BUILD_DIR)/global_place.odb
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Sign-off: every stage, the hand-off views, the project's own checks on the
+# final layout, then the sign-off run in both modes at every corner,
+# recorded in runs/signoff.csv.  Every check runs even when one before it
+# fails, and the target fails at the end if any did.
+FINAL_SPEF := $(BUILD_DIR)/views/calvia_ppu_ss.spef
+FINAL_CHECKS := scan-shift four-state loop-path slvt-share utilization clock-tree check-floorplan-final
+
+four-state:
+	bash $(PROJECT_ROOT)/scripts/four_state.sh
+
+check-floorplan-final: $(BUILD_DIR)/6_final.odb
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/check_floorplan.py $(BUILD_DIR)/6_final.def
+
+signoff: $(BUILD_DIR)/6_final.gds views
+	@status=0; failed=""; \
+	for check in $(FINAL_CHECKS); do \
+	  $(MAKE) $$check CHECK_DATABASE=6_final CLOCK_DATABASE=6_final UTILIZATION_DATABASE=6_final \
+	    SPEF=$(FINAL_SPEF) || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	signoff run signoff/calvia_ppu.toml --record -j $(SIGNOFF_THREADS) || { status=1; failed="$$failed signoff"; }; \
+	if [ $$status -ne 0 ]; then echo "make signoff: failed:$$failed"; fi; \
+	exit $$status
 
 # The README's test command: the function checks with mutants, the flow
 # through global placement with its checks, and the early sign-off run on

@@ -534,6 +534,31 @@ may use RVT and SLVT elsewhere. Repair may change any of them, so the SLVT
 share is counted on the placed design against the limit of 25% of all
 cells.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built after placement (flow/cts.tcl) from BUFx4 to BUFx12 LVT
+buffers, with sinks clustered in groups of up to 16 within 40 um, and the
+builder characterized to 60 ps so that the tree can meet the SDC's 80 ps at
+SS. Clock wires are estimated on M5, where the tree is routed. The seven
+SRAM clock pins are taken off ``core_clk`` while the tree is built, because
+the builder would otherwise put them on a tree of their own, balanced to
+their insertion delay rather than the registers'. Each SRAM is then clocked
+by a BUFx12 of its own placed beside the nearest ``core_clk`` leaf buffer and
+driven from the same net, with a repeater every 35 um or so on the wire to
+its pin. Each clock port gets a BUFx12 at its pin and repeaters along the
+trunk to the root, which the builder places at the sinks' centroid, 125 um
+from the ``core_clk`` pin. The constraints are then read again with the tree
+built, so that the port budgets count from the built tree's mean arrival,
+and timing is repaired at SS and FF.
+
+About 6,900 of the 8,427 ``core_clk`` registers sit behind the 85 clock
+gates, whose branches the builder balances only coarsely against the free
+ones, so skew at the registers is about 80 ps at SS. The project's check
+``scripts/clock_tree.tcl`` reads insertion delay, skew and the slew at
+every clock-tree pin in both modes at SS, TT and FF, against 80 ps at SS and
+FF and 60 ps at TT.
+
 Power grid
 ----------
 
