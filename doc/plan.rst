@@ -451,6 +451,17 @@ database of that run holds 9,105 um2 of cells and 146 um2 of taps, which is
 50.4% of the L; at 54% that area would give ``S = 217.1 um``. The outline is
 fixed at RTL freeze from the cells of that time.
 
+The RTL was frozen at the content of ``rtl/`` in commit ``6ac5bd8``. At freeze
+the globally routed design of the first full pass (run F1, with scan chains,
+the clock tree and hold buffers) holds 9,427.9 um2 of cells, 146.4 um2 of
+taps and 9,831.4 um2 of SRAM, 19,405.6 um2 in all, so
+
+    S = sqrt(19,405.6 / 0.54 / 0.75) = 218.90 um
+
+and the bounding box is 47,915 um2. On the 2.16 um grid that is
+``S = 220.32 um``. F1 itself was placed on ``S = 224.64 um``, where the same
+cells fill 51.3% of the L.
+
 .. list-table::
    :header-rows: 1
 

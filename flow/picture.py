@@ -1,4 +1,4 @@
-"""Writes a PNG of a placed DEF: picture.py DEF PNG"""
+"""Writes a PNG of a placed or routed DEF, without fill: picture.py DEF PNG"""
 import sys
 
 import klayout.db as db
@@ -52,7 +52,7 @@ for shape in top.shapes(outline).each():
 
 for instance in top.each_inst():
     name = instance.cell.name
-    if name not in sizes:
+    if name not in sizes or name.startswith(("FILLER", "DECAP")):
         continue
     width, height = sizes[name]
     box = db.Box(0, 0, round(width / source.dbu), round(height / source.dbu)).transformed(instance.trans)

@@ -3,10 +3,11 @@ Runs
 
 One row per run that decided something. Setup and hold are the worst slack
 at SS and FF; before clock tree synthesis they are taken with ideal clocks
-and estimated wire parasitics. Area is the standard-cell area without the
-SRAMs (9,831 um2 for all seven), with taps after placement. The overflow is
-the global placer's final density overflow; no global route has run yet. The records below the table give the tool
-lines, the cause and the fix.
+and estimated wire parasitics, after it with propagated clocks. Area is the
+standard-cell area without the SRAMs (9,831 um2 for all seven), with taps
+after placement. The overflow is the global placer's final density
+overflow. The records below the table give the tool lines, the cause and
+the fix.
 
 .. list-table::
    :header-rows: 1
@@ -49,5 +50,25 @@ lines, the cause and the fix.
      - not run
      - 9,254
 
-Records: `first synthesis and placement <2026-12-24-first-placement.rst>`_
+   * - F1
+     - ``6ac5bd8`` (frozen)
+     - clock tree
+     - +9.5
+     - 0
+     - -0.1
+     -
+     - not run
+     - 9,566
+   * - F1
+     - ``6ac5bd8`` (frozen)
+     - global route
+     - +0.6
+     - 0
+     - +5.0
+     - no congestion report written
+     - 19,156 after the first detailed-route pass
+     - 9,574
+
+Records: `first full pass <2026-12-25-first-full-pass.rst>`_ (F1),
+`first synthesis and placement <2026-12-24-first-placement.rst>`_
 (S1, P1, P2).

@@ -1,0 +1,193 @@
+First full pass (F1)
+====================
+
+The RTL of the trial netlist (``rtl/`` as of commit ``6ac5bd8``, unchanged
+since) was taken through scan stitching, the clock tree, global and detailed
+routing, fill, GDS and the hand-off views, and then through ``signoff run``
+in both modes at SS, TT and FF. Synthesis, floorplan, grid and scan swap are
+as in the first placement (S1, P2), with the pins now on routing tracks.
+
+Pins on tracks
+--------------
+
+The first detailed route (on the P2 floorplan) stopped in its first pass::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net net9642 in worker of routeBox ( 191520 0 ) ( 195510 3990 ).
+    Failed to find a path between pin scan_out[11] and source aps:
+
+Global routing had warned ``DRT-0421 Term ... has no pins on routing grid``
+and ``DRT-0422 No routing tracks pass through the center of Term ...`` for
+most pins at the notch and on the south edge. The floorplan stage placed
+each pin at an even spacing along its edge, off the track grid of its layer.
+It now centres every pin on the nearest track of its layer
+(flow/floorplan.tcl), and the warnings are gone.
+
+Scan chains
+-----------
+
+The stitch stage (flow/scan_stitch.tcl) runs after global placement, so
+the chains follow the cells' places and placement repairs the shift paths.
+Chains 0 to 14 take the core_clk flops in vertical strips of equal count,
+west to east like their ports, and chain 15 the 83 cfg_clk flops. Within a
+strip the flops of one clock net are kept together in 10 um bands, since a
+hop between two branches of the tree needs hold buffers once the tree is
+built. Each synchronizer's second stage follows its first stage directly, so
+the first stage still drives nothing but the second. From
+``reports/scan_chains.rpt``::
+
+    chain  clock     flops   SI wire um port wire um   clock hops
+    ...
+    14     core_clk     561       1186.3         36.7           12
+    15     cfg_clk       83        204.1        251.7            0
+    total              8508      22439.2       3669.5          694
+
+Ordering by location alone gave 15.9 mm of SI wire but about 2,830 hops
+between clock nets and 2,435 hold buffers after the tree, against 962 with
+the bands (scratch runs of the stitch stage on the same placement).
+
+Clock tree
+----------
+
+The first tree (stock settings, root buffer at the sinks' centroid) left the
+core_clk port's BUFx2 driver with 125 um of wire to the root, and 200 to
+212 ps of slew at the root buffer's input at SS. Each clock port now has a
+BUFx12 at its pin with repeaters every 35 um along the trunk, and each SRAM
+a BUFx12 beside the nearest core_clk leaf buffer with repeaters to its pin.
+OpenROAD's ``repair_clock_nets -max_wire_length 40`` over the whole tree was
+tried first and left the slews under 80 ps, but its buffers went onto some
+branches only and the register skew at SS rose from 83 to 169 ps, so it is
+not used.
+
+From ``scripts/clock_tree.tcl`` on the globally routed database (func; shift
+gives the same figures), in ps::
+
+    clock_tree func slow: core_clk 361.2 / 416.0 / 465.5 ps skew 104.4 ps, cfg_clk 128.8 / 134.1 / 138.4 ps skew 9.6 ps, worst slew 117.6 ps at u_w.rdata[14]$_DFFE_PP_/CLK (limit 80), 82 over, 0 missing, 0 not built: FAIL
+    clock_tree func typical: core_clk 271.5 / 311.0 / 346.2 ps skew 74.8 ps, ... worst slew 111.5 ps at u_w.rdata[14]$_DFFE_PP_/CLK (limit 60), 95 over, ...: FAIL
+    clock_tree func fast: core_clk 220.3 / 251.1 / 279.6 ps skew 59.2 ps, ... worst slew 111.1 ps at u_w.rdata[14]$_DFFE_PP_/CLK (limit 80), 36 over, ...: FAIL
+
+Most pins over the limit are inputs of leaf buffers (up to 117.0 ps at SS
+on ``clkbuf_leaf_57_core_clk_regs/A``). The builder stops splitting a region
+once it holds 15 clusters or fewer, so one branch buffer drives up to 15
+leaf buffers over 75 to 150 um. The SRAM clock pins (58.6 ps at most) and
+the clock gates (72.3 ps) are within 80 ps at SS. With placement estimates
+on the clock-tree database the same tree read 31 pins over at SS, so the
+global-route parasitics add 10 to 20 ps on the long branch wires.
+
+Two changes were tried on scratch copies of the clock-tree stage and not
+kept: clusters of 8 within 30 um (11 pins over at SS with placement
+estimates, skew 99 ps), and the same with each clock net wider than 75 um
+split between its buffer and a copy of it (6 over, but one register clock
+pin at 88.9 ps and skew 100 ps). ``-balance_levels`` is obsolete in this
+OpenROAD (``CTS-0132``) and did nothing; ``-sink_clustering_levels 2`` gave
+the same tree as without it. The register skew of about 80 to 104 ps comes
+from the clock gates: the free registers' branch reaches its leaves 50 to
+150 ps before the gated branches.
+
+Timing through the stages
+-------------------------
+
+Worst slack from the stage reports (``reports/*_slack.rpt``), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - SS setup
+     - FF hold
+     - hold buffers added
+     - cells and taps (um2)
+   * - placement, ideal clocks
+     - +17.9
+     - -0.1
+     - 183
+     - 9,250
+   * - clock tree, repaired
+     - +9.5
+     - -0.1
+     - 1,166
+     - 9,566
+   * - global route, repaired
+     - +0.6
+     - +5.0
+     - 74
+     - 9,574
+
+Stitching raised the hold buffers after the tree from 436 (the same stage
+on the unstitched netlist) to 1,166. The worst setup paths after global
+routing are in the walker, from ``u_walker.next_node_q`` to
+``u_walker.next_mask_q`` (+0.6 ps), then the feature lanes and the
+sibling-cost loop (``u_walker.u_cost_input.taken_value`` to
+``u_walker.u_decision_buffer.dec_beat``, +5.3 ps). The walker path is 26
+SLVT levels long, and its launch register is clocked 86 ps after its capture
+register; in a first global route on the unstitched netlist it missed by
+5.1 ps. SLVT cells are 7.5% of 67,981 (scripts/slvt_share.tcl).
+
+Detailed route
+--------------
+
+The first pass of the detailed router took 34 minutes on 8 threads and
+left 19,156 violations at a peak of 28 GB::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+    CutSpcTbl            0      0      0      0     98      0     65      0      4      0      5
+    EOL                  0   1164      0    166      0     32      0      2      0      5      0
+    Metal Spacing       48    497      0   1045      0     65      0     27      0      5      0
+    Recheck             12   3489      0   1838      0    369      0     52      0      8      0
+    Short                0   1777     65    352     11     46     18     61      2     24      1
+    eolKeepOut           0   7050      0    577      0    152      0      9      0     15      0
+
+Wire is 129 mm on M2, 194 mm on M3, 65 mm on M4 and 70 mm above. The
+layout picture after global routing shows why: global placement packs the
+cells to its 0.60 target density in clusters with empty rows between, while
+the L holds 51% on average, so M2 is crowded inside the clusters. The next
+pass places at a lower target density.
+
+Sign-off
+--------
+
+Not run yet: detailed routing was still in its second pass when this record
+was written.
+
+Checks seen to fail
+-------------------
+
+Each of the project's new checks was run once on an input made to be bad
+(in scratch folders, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - scripts/scan_shift.py
+     - final-style netlist with the SI pins of two flops swapped (sed)
+     - ``chain 3: 562 flops, FAIL: scan_out[3] is 0 at shift cycle 562 ...
+       the output matches a chain of 412 flops``, exit 1
+   * - scripts/scan_shift.py
+     - one SI pin tied to ``1'b0``
+     - chain 12 FAIL, ``the output matches no chain length``
+   * - flow/scan_stitch.tcl
+     - a flop clocked from ``scan_mode``
+     - ``1 scan flops with a clock not traced to core_clk or cfg_clk``
+   * - flow/scan_stitch.tcl
+     - a synchronizer first stage also driving a NAND input
+     - ``FAIL: synchronizer first stage u_regbank.u_req_sync.first_stage$_DFF_P_ feeds _065713_/A``
+   * - scripts/four_state.sh
+     - RTL copy without the reset of ``ready_q`` in ppu_sample_input
+     - ``FOUR-STATE FAIL: smp_ready unknown at 71.500 ns``, exit 1
+   * - scripts/clock_tree.tcl
+     - place.odb, which has no tree
+     - ``8689 over, 0 missing, 2 not built: FAIL``, exit 1
+   * - scripts/slvt_share.tcl
+     - place.odb with 14,790 RVT cells swapped to SLVT
+     - ``SLVT share 30.0% is above 25%``, exit 1
+   * - scripts/loop_path.tcl
+     - place.odb with the 16 cells of the loop path swapped to slower twins
+     - ``loop path misses timing at SS by 351.2 ps``, exit 1
+   * - scripts/utilization.tcl
+     - place.odb with a square die
+     - ``die outline of place_square is not the six-point L``, exit 1
+   * - bench ``+test=reset_wait``
+     - RTL copy whose held request also loads during a cfg reset
+     - ``word 41f: read of 41f gave bad0002b, expected 11050505``
