@@ -101,8 +101,10 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb $(STAMPS)/cts.sum
 $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(STAMPS)/global_route.sum
 	$(STAGE) global_route
 
+# Detailed routing took over two hours on 8 threads in F1, beyond the
+# stages' default time-out.
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/global_route.odb $(STAMPS)/route.sum
-	$(STAGE) detail_route
+	STAGE_TIMEOUT=21600 $(STAGE) detail_route
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/route.odb $(STAMPS)/final.sum
 	$(STAGE) final

@@ -17,7 +17,13 @@ filler_placement $fillers
 check_placement
 global_connect
 
-detailed_route \
+# DETAIL_ROUTE_END_ITERATION stops the router early, for a pass that must
+# reach sign-off within a set time; the violations it leaves are reported.
+set iterations {}
+if {[info exists ::env(DETAIL_ROUTE_END_ITERATION)]} {
+  set iterations [list -droute_end_iter $::env(DETAIL_ROUTE_END_ITERATION)]
+}
+detailed_route {*}$iterations \
   -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 check_antennas -report_file $reports/route_antennas.rpt
 write_stage route
