@@ -121,11 +121,11 @@ $(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=calvia_ppu -rd in_def=$(BUILD_DIR)/6_final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@.new \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(BUILD_DIR)/6_final.tmp.gds \
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/gds.log 2>&1 \
 	  || (tail -n 20 $(BUILD_DIR)/logs/gds.log; exit 1)
-	mv $@.new $@
+	mv $(BUILD_DIR)/6_final.tmp.gds $@
 
 # Hand-off views for the transcoder top, from the final database.  The
 # extraction runs first: the timing views read its SPEF and the mode
