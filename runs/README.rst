@@ -68,6 +68,15 @@ the fix.
      - no congestion report written
      - 19,156 after the first detailed-route pass
      - 9,574
+   * - F1
+     - ``6ac5bd8`` (frozen)
+     - routed (two router passes), sign-off
+     - -0.1
+     - -0.1
+     - -3.9
+     -
+     - 2,426 router violations
+     - 9,574
 
 Records: `first full pass <2026-12-25-first-full-pass.rst>`_ (F1),
 `first synthesis and placement <2026-12-24-first-placement.rst>`_

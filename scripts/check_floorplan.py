@@ -138,9 +138,11 @@ def main():
         check(any(kind == layer and covers_notch((low, high)) for kind, low, high in blockages),
               f"no {layer} blockage over the notch")
 
-    # Utilization over the L
+    # Utilization over the L: cells, taps and SRAMs, without filler and decap
     area = 0.0
     for component in components:
+        if component["master"].startswith(("FILLER", "DECAP")):
+            continue
         check(component["placed"], f"{component['name']} is not placed")
         width, height = sizes.get(component["master"], (None, None))
         if width is None:

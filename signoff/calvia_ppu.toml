@@ -34,6 +34,23 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Scan ports in the functional mode, where scan enable is held low: the
+# constraints keep half a period each way, as in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Hand-off views committed under views/
+[[rebuilt]]
+committed = "views/calvia_ppu.lef"
+built = "build/calvia_ppu/views/calvia_ppu.lef"
+
+[[rebuilt]]
+committed = "views/calvia_ppu_*.lib"
+built = "build/calvia_ppu/views/calvia_ppu_*.lib"
+
 # Register port handshake between cfg_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"

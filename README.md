@@ -9,17 +9,19 @@ soon as their running cost reaches the parent's cost. It is one flat ASAP7
 hard macro, `calvia_ppu`, on an L-shaped outline, with seven 256x128 SRAMs,
 at 1.0 GHz.
 
-![layout after global routing](runs/global_route.png)
+![final layout](runs/final.png)
 
-The picture is run F1 after global routing (runs/README.rst): the SRAMs in
-grey, cells by threshold voltage (LVT blue, RVT green, SLVT red), the notch
-in the northeast, pins in magenta.
+The picture is the final database of run F1 (runs/README.rst), without
+filler and decap: the SRAMs in grey, cells by threshold voltage (LVT blue,
+RVT green, SLVT red), the notch in the northeast, pins in magenta.
 
-**Status: not signed off.** The RTL is frozen (see below). Run F1 has taken
-the design through scan stitching, the clock tree and global routing;
-detailed routing, the final database, GDS, the hand-off views and the
-whole `make signoff` come next. The open items are listed below and in
-signoff/pending.
+**Status: not signed off.** The RTL is frozen (see below). Run F1 took the
+design through every stage to GDS and the hand-off views, and `make
+signoff` ran every check in both modes at SS, TT and FF: SIGNOFF FAIL. F1 was
+routed with only the router's first two passes to reach sign-off within
+the session, so routing, LVS and DRC are open; setup misses by 0.1 ps on
+one endpoint, hold by 3.9 ps at FF, and the clock tree misses its slew
+limits. The open items are listed below and in signoff/pending.
 
 ## RTL freeze
 
@@ -34,24 +36,29 @@ freeze the design holds 67,981 cells of 9,427.9 um2, 146.4 um2 of taps and
 
 ## Targets and measured results
 
-Figures come from the run named in the last column, on the frozen RTL.
-F1 figures at global routing use global-route parasitics, so they are
-estimates until the routed design is extracted.
+Figures come from run F1 on the frozen RTL: the sign-off run of `make
+signoff` (build/signoff/calvia_ppu, recorded in runs/signoff.csv) or, where
+named, the project's own checks on the final database with its extracted
+SPEF.
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 | --- | --- | --- | --- |
-| core_clk setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 ps | +0.6 ps (global route, propagated clocks) | F1 |
-| hold at FF, 10 ps uncertainty | >= 0 ps | +5.0 ps (global route) | F1 |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 ps | -0.1 ps, one endpoint of 17,887 | signoff slack |
+| hold at FF, 10 ps uncertainty | >= 0 ps | -3.9 ps, six endpoints (8.5 ps in all) | signoff slack |
+| sibling-cost loop slack at SS | >= 0 ps | +16.3 ps | scripts/loop_path.tcl |
 | CTU throughput | <= 2,048 cycles | 2,048 cycles (`FIGURE ctu_cycles`) | bench `+test=workload` |
 | cost at the pins to the issue it shapes | <= 4 cycles | 2 cycles (`FIGURE cost_latency`) | bench `+test=cost_loop` |
-| SLVT share of cells | <= 25% | 7.5% (5,088 of 67,981) | F1 global route, scripts/slvt_share.tcl |
-| cells | about 50,000 (sign-off bar 150,000) | 67,981 after global routing | F1 |
-| utilization of the L at RTL freeze | 54% | 51.3% at S = 224.64 um; 54% gives S = 218.90 um | F1 global route |
-| clock-path slew | <= 80 ps at SS and FF (SDC), 60 ps at TT | 117.6 ps at SS, 111.5 ps at TT (82 and 95 pins over) | F1 global route, scripts/clock_tree.tcl |
-| core_clk skew at the registers, SS | | 104.4 ps (insertion 361 to 466 ps) | F1 global route |
-| coverage, lines and branches | >= 90% | 100% and 100% | signoff --only coverage |
-| static IR drop, each SRAM at 3 mW | <= 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| SLVT share of cells | <= 25% | 7.5% (5,088 of 67,981) | scripts/slvt_share.tcl |
+| cells | about 50,000 (sign-off bar 150,000) | 67,981 | signoff size (pass) |
+| utilization of the L | 54% at RTL freeze | 51.3% at S = 224.64 um; 54% gives S = 218.90 um | scripts/utilization.tcl |
+| register clock-pin slew at TT | <= 60 ps | 97.7 ps, 9 pins over | signoff clocks |
+| clock-path slew at every tree pin | <= 80 ps at SS and FF, 60 ps at TT | 103.5 ps at SS (22, 51 and 8 pins over at SS, TT, FF) | scripts/clock_tree.tcl |
+| core_clk skew at the registers, SS | | 100.5 ps (insertion 325 to 426 ps) | scripts/clock_tree.tcl |
+| static IR drop, each SRAM at 3 mW | <= 3% per rail | pass | signoff ir |
+| coverage, lines and branches | >= 90% | 100% and 100% | signoff coverage |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | signoff mutants |
+| scan shift through all 16 chains | no broken or inverted bit | pass, 8,508 flops | scripts/scan_shift.py |
+| router violations, DRC, LVS | clean | 2,426; 23 deck markers in 106 of 529 windows; 94 shorts | signoff routing, drc, lvs |
 
 ## Build and test
 
@@ -132,30 +139,46 @@ committed files.
 - Crossings: the register handshake and reset entries pass
   `signoff --only crossings` on the clock-tree netlist.
 - Floorplan: pins on routing tracks; the floorplan check passes on the
-  globally routed design.
+  final database.
+- Sign-off checks that pass on F1: lock, design, bench, coverage, mutants,
+  gatesim, size, equiv, structure, crossings, placement, macros, grid,
+  antenna, power, IR drop, parasitics, corners, constrained, exceptions
+  and, after the scan ports got their functional-mode entry, sdc and
+  rebuilt (`signoff run --only sdc,rebuilt`).
+- Hand-off views: LEF abstract with the notch free, Liberty at SS, TT and FF
+  each from a session of its own (committed under views/), netlist, SPEF and
+  SDC; doc/integration.rst describes them.
 - `make ci` passed from a clean clone of commit `2f68da8` with an empty HOME
   in 34 minutes; later commits add the coverage check and the four-state
   simulation to it, and CI has not run on them yet.
 
 ## Open
 
-- F1 is in detailed routing. The final database, GDS, hand-off views,
-  extraction and a whole `make signoff` have not run; every sign-off check
-  after placement stays open in signoff/pending.
-- Clock-path slew misses its limits after global routing (117.6 ps at SS,
-  111.5 ps at TT on a register clock pin; 82 pins over 80 ps at SS), mostly
-  at leaf buffer inputs whose driver spreads over more than 75 um, so review
-  finding R6 is not met yet. Register skew at SS is 104 ps, from the gated
-  branches' deeper latency.
-- The first detailed-route pass of F1 left 19,156 violations, nearly all on
-  M2 (end-of-line keep-out, spacing, shorts), where global placement packed
-  cells at its 0.60 target density into clusters with empty space between
-  (runs/global_route.png).
+- F1's whole sign-off run ended SIGNOFF FAIL. Besides the open rows below,
+  sdc failed because the scan ports had no port budget in the functional
+  mode (added to the configuration, and `--only sdc` then passed), and the
+  pending rows of thirteen checks that now pass were still listed.
+- Detailed routing: F1 was routed with `DETAIL_ROUTE_END_ITERATION=1`, which
+  left 2,426 router violations, 94 shorts in LVS and DRC markers. An
+  unlimited route of the same global route reached 16 violations in its
+  fourth pass and then hit the stage's old two-hour time-out; the stage
+  now has six hours. Global placement packs cells into clusters at its 0.60
+  target density; a scratch run at 0.52 spread them evenly and closed
+  better at every stage up to global routing (runs/2026-12-25-first-full-pass.rst).
+- Timing: setup -0.1 ps on one endpoint and hold -3.9 ps at FF on six, to be
+  mended by ECO on the routed database.
+- Clock tree: leaf-buffer inputs and a few register clock pins miss the
+  slew limits (review finding R6 not met), and register skew at SS is about
+  100 ps, from the gated branches' deeper latency.
+- The floorplan still uses S = 224.64 um; the outline at freeze is
+  S = 218.90 um (220.32 um on the grid).
 - The four mutants that change no output survive (tb/README.rst).
 - The documents do not say whether a weight write that the core's
   synchronizer has seen during a core reset must be performed after a cfg
   reset that follows; `+test=reset_wait` accepts either outcome there.
 - In the cost_loop run at most three back-to-back costs in a row change the
   very next issue, because issues run ahead of costs (tb/README.rst).
-- CI takes 34 minutes, above the aim of 20: synthesis and global placement
-  take most of it.
+- CI takes 34 minutes, above the aim of 20, and has not run on the commits
+  that add coverage and the four-state simulation to it.
+- The block has one flat level, so no flat timing across a hierarchy is
+  needed.
