@@ -183,8 +183,12 @@ Sign-off
 
 The route of the second attempt (two router passes, 2,426 violations) was
 written, extracted and streamed, and ``make signoff`` ran the sign-off
-command beside the views and the project's own checks. The sign-off run's
-verdict lines (build/calvia_ppu/logs/signoff_run.log)::
+command beside the views and the project's own checks. The sign-off run ended::
+
+    SIGNOFF FAIL calvia_ppu (not signed off): 8 passed; failed: gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, antenna, power, ir, corners, parasitics, sdc, record; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+and its lines for the open checks and sdc
+(build/calvia_ppu/logs/signoff_run.log)::
 
     OPEN  slack        35 of 42 items passed, 195 s
             fail setup/func/SS: -0.000105 ns (at least 0), u_walker.u_levels.threshold_q[82]$_SDFFE_PP0P_/QN to u_walker.pending_count_q[2]$_SDFF_PP0_/D; 1 of 17887 endpoints miss
@@ -203,15 +207,17 @@ verdict lines (build/calvia_ppu/logs/signoff_run.log)::
             fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 12 more: no [[timing.port]] gives input_ns
 
 lock, design, bench, coverage, mutants, exceptions and constrained passed.
-gatesim, size, equiv, structure, crossings, placement, macros, grid,
-antenna, power, ir, parasitics and corners failed only on their pending
-rows, which were stale: every item under them passed, and the rows are
+gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+antenna, power, ir, parasitics, corners and record failed only on their
+pending rows, which were stale: every item under them passed, and the rows are
 removed. The sdc miss came from the scan ports, which the constraints time
 in the functional mode too, without a port budget for that mode in the
 configuration; with one added (half a period each way, as in shift),
 ``signoff run --only sdc,rebuilt`` passed both (21 of 21 and 4 of 4).
 
-The project's own checks on the final database, with the extracted SPEF:
+``make signoff`` itself ended with ``make signoff: failed: clock-tree
+check-floorplan-final signoff``. The project's own checks on the final
+database, with the extracted SPEF:
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +241,11 @@ The project's own checks on the final database, with the extracted SPEF:
    * - scripts/check_floorplan.py
      - failed at first (92.4%), because it counted filler and decap into the
        utilization; with them left out it passes at 51.3%
+
+Its figures (runs/signoff.csv): power 47.2 mW at TT with each SRAM at 3 mW
+(40.8 mW of it in the SRAMs), static IR drop 0.53% (3.7 mV), clock skew
+100.5 ps and port skew 41.3 ps, 455,936 um of signal wire and 2,087 router
+markers by the sign-off checker.
 
 Timing closed much closer than global routing predicted for setup (the
 final stage's own extraction read +126.8 ps at SS), while hold at FF came

@@ -54,11 +54,11 @@ SPEF.
 | register clock-pin slew at TT | <= 60 ps | 97.7 ps, 9 pins over | signoff clocks |
 | clock-path slew at every tree pin | <= 80 ps at SS and FF, 60 ps at TT | 103.5 ps at SS (22, 51 and 8 pins over at SS, TT, FF) | scripts/clock_tree.tcl |
 | core_clk skew at the registers, SS | | 100.5 ps (insertion 325 to 426 ps) | scripts/clock_tree.tcl |
-| static IR drop, each SRAM at 3 mW | <= 3% per rail | pass | signoff ir |
+| static IR drop, each SRAM at 3 mW | <= 3% per rail | 0.53% (3.7 mV); power 47.2 mW, of which 40.8 mW SRAM | signoff ir, power |
 | coverage, lines and branches | >= 90% | 100% and 100% | signoff coverage |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | signoff mutants |
 | scan shift through all 16 chains | no broken or inverted bit | pass, 8,508 flops | scripts/scan_shift.py |
-| router violations, DRC, LVS | clean | 2,426; 23 deck markers in 106 of 529 windows; 94 shorts | signoff routing, drc, lvs |
+| router violations, DRC, LVS | clean | 2,087 (signoff routing; the router reported 2,426); 23 deck markers in 106 of 529 windows; 94 shorts | signoff routing, drc, lvs |
 
 ## Build and test
 
@@ -141,9 +141,9 @@ committed files.
 - Floorplan: pins on routing tracks; the floorplan check passes on the
   final database.
 - Sign-off checks that pass on F1: lock, design, bench, coverage, mutants,
-  gatesim, size, equiv, structure, crossings, placement, macros, grid,
-  antenna, power, IR drop, parasitics, corners, constrained, exceptions
-  and, after the scan ports got their functional-mode entry, sdc and
+  goals, gatesim, size, equiv, rtl, structure, crossings, placement,
+  macros, grid, antenna, power, IR drop, parasitics, corners, constrained,
+  exceptions and, after the scan ports got their functional-mode entry, sdc and
   rebuilt (`signoff run --only sdc,rebuilt`).
 - Hand-off views: LEF abstract with the notch free, Liberty at SS, TT and FF
   each from a session of its own (committed under views/), netlist, SPEF and
@@ -157,7 +157,7 @@ committed files.
 - F1's whole sign-off run ended SIGNOFF FAIL. Besides the open rows below,
   sdc failed because the scan ports had no port budget in the functional
   mode (added to the configuration, and `--only sdc` then passed), and the
-  pending rows of thirteen checks that now pass were still listed.
+  pending rows of fifteen checks that now pass were still listed.
 - Detailed routing: F1 was routed with `DETAIL_ROUTE_END_ITERATION=1`, which
   left 2,426 router violations, 94 shorts in LVS and DRC markers. An
   unlimited route of the same global route reached 16 violations in its
