@@ -36,10 +36,12 @@ freeze the design holds 67,981 cells of 9,427.9 um2, 146.4 um2 of taps and
 
 ## Targets and measured results
 
-Figures come from run F1 on the frozen RTL: the sign-off run of `make
+Figures come from run F1 on the frozen RTL, with the flow of commit
+`6866f51` and `DETAIL_ROUTE_END_ITERATION=1`: the sign-off run of `make
 signoff` (build/signoff/calvia_ppu, recorded in runs/signoff.csv) or, where
 named, the project's own checks on the final database with its extracted
-SPEF.
+SPEF. Later commits change the sign-off configuration, the pending rows,
+the floorplan check and documents.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
