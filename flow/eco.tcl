@@ -13,11 +13,12 @@ foreach corner $corners {
 }
 report_slack $reports/eco_before.rpt
 
-# The routed database is left as it is when neither corner misses.  On
-# F1 this extraction read the same worst setup and hold slack as the
-# sign-off run (-0.1 and -3.9 ps), so no margin is kept for the step.
+# The routed database is left as it is when neither corner misses its
+# margin.  On F1 this extraction read the same worst setup and hold slack
+# as the sign-off run (-0.1 and -3.9 ps); on F2 it read hold at FF 2.4 ps
+# better than sign-off did (+0.6 against -1.8 ps), so hold keeps 5 ps.
 set setup_margin 0
-set hold_margin 0
+set hold_margin 5
 set setup [worst_slack slow max]
 set hold [worst_slack fast min]
 puts [format "routed: setup %.1f ps at SS, hold %.1f ps at FF" $setup $hold]
@@ -43,6 +44,20 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
+
+  # The tree builder gives the root clock nets a double-spacing rule.  A
+  # router session that starts from routed wires holds the supply rails
+  # to it, where the routing stage did not: on F2's routed database it
+  # found 571 spacing violations between rails and root nets, and no
+  # other.  The rule comes off; their routed wires stay as they are.
+  set ndr_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
+  }
+  puts "ECO: non-default rule taken off $ndr_nets nets"
 
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -89,11 +104,13 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
   filler_placement $fill_masters
   check_placement
   global_connect
-  set iterations {}
+  # The router stops after 20 passes at most, so that a route that does
+  # not converge still reaches sign-off, where its violations are judged.
+  set end_iter 20
   if {[info exists ::env(DETAIL_ROUTE_END_ITERATION)]} {
-    set iterations [list -droute_end_iter $::env(DETAIL_ROUTE_END_ITERATION)]
+    set end_iter $::env(DETAIL_ROUTE_END_ITERATION)
   }
-  detailed_route {*}$iterations \
+  detailed_route -droute_end_iter $end_iter \
     -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
   check_antennas -report_file $reports/eco_antennas.rpt
 }

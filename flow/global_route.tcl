@@ -26,9 +26,12 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 # The margins cover the step to extracted parasitics, which took F1 from
 # +0.6 to -0.1 ps of setup and from +5.0 to -3.9 ps of hold, and F2 from
-# +7.8 to +5.3 ps and from +9.8 to -1.8 ps (sign-off's reading).
+# +7.8 to +5.3 ps and from +9.8 to -1.8 ps (sign-off's reading).  Hold is
+# held to 10 ps: 16 ps took 3,005 hold buffers at global route in the run
+# after F2, against 640 in F2.  The ECO stage repairs what the routed
+# wires then take below its own margin.
 repair_timing -setup -setup_margin 8 -repair_tns 100
-repair_timing -hold -hold_margin 16
+repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
