@@ -254,13 +254,21 @@ signoff: $(BUILD_DIR)/6_final.gds
 # the placed database.  Each signoff run has its own output folder.
 SIGNOFF_THREADS ?= 8
 
+# The function run and the flow run side by side, to keep CI near 20
+# minutes; the function run's output follows the flow's.
 ci:
 	$(PYTHON_EXE) $(PROJECT_ROOT)/model/test_ppu_model.py
 	$(PYTHON_EXE) $(PROJECT_ROOT)/tests/gen_cases.py --check
 	bash $(PROJECT_ROOT)/scripts/lint.sh
 	bash $(PROJECT_ROOT)/scripts/four_state.sh
+	@mkdir -p $(BUILD_DIR)/logs; status=0; failed=""; \
 	signoff run signoff/calvia_ppu.toml --only lock,design,bench,mutants,coverage \
-	  --out build/signoff/ci-function -j $(SIGNOFF_THREADS)
-	$(MAKE) ci-flow
-	signoff run signoff/calvia_ppu.toml --early $(BUILD_DIR)/global_place.odb \
-	  --out build/signoff/ci-early -j $(SIGNOFF_THREADS)
+	  --out build/signoff/ci-function -j $(SIGNOFF_THREADS) \
+	  > $(BUILD_DIR)/logs/ci_function.log 2>&1 & function=$$!; \
+	{ $(MAKE) ci-flow && \
+	  signoff run signoff/calvia_ppu.toml --early $(BUILD_DIR)/global_place.odb \
+	    --out build/signoff/ci-early -j $(SIGNOFF_THREADS); } || { status=1; failed="$$failed flow"; }; \
+	wait $$function || { status=1; failed="$$failed function"; }; \
+	cat $(BUILD_DIR)/logs/ci_function.log; \
+	if [ $$status -ne 0 ]; then echo "make ci: failed:$$failed"; fi; \
+	exit $$status

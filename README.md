@@ -77,10 +77,10 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-checks, holds the generated test cases to their
 generator, lints the RTL, runs the four-state simulation and
-`signoff run --only lock,design,bench,mutants,coverage`, synthesizes and
-places the design through global placement, checks the constraints in both
-modes and the floorplan targets, and runs `signoff run --early` on the
-placed database.
+`signoff run --only lock,design,bench,mutants,coverage`, and beside it
+synthesizes and places the design through global placement, checks the
+constraints in both modes and the floorplan targets, and runs
+`signoff run --early` on the placed database.
 
 The sign-off command, from a clean checkout:
 
@@ -192,6 +192,8 @@ committed files.
   reset that follows; `+test=reset_wait` accepts either outcome there.
 - In the cost_loop run at most three back-to-back costs in a row change the
   very next issue, because issues run ahead of costs (tb/README.rst).
-- CI took 1,650 s (27.5 minutes) on its last landing, above the aim of 20.
+- CI took 1,471 s (24.5 minutes) on its last landing, above the aim of 20.
+  The function run and the flow run now go side by side, which is not yet
+  timed in CI.
 - The block has one flat level, so no flat timing across a hierarchy is
   needed.
