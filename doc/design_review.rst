@@ -70,9 +70,9 @@ top-level testbench are named by their plusargs.
      - The SDC limits clock-path slew to 80 ps and the tree is built to meet
        it at SS, with a strong leaf buffer for each SRAM clock pin.
      - ``scripts/clock_tree.tcl`` on the final layout at every corner and
-       mode, run in ``make signoff``. Run F2: no pin over 80 ps at SS or FF
-       (worst 77.4 ps), ten over 60 ps at TT (worst 71.7 ps at an SRAM
-       clock pin), so it still fails at TT
+       mode, run in ``make signoff``. Run F4: worst pin 61.7 ps at SS,
+       56.1 ps at TT and 55.5 ps at FF, so it passes at every corner (F2
+       had ten pins over 60 ps at TT)
    * - R7
      - The walker, both mask tables and the port registers within 25 um of
        the inner corner reach 60 to 70% local density.

@@ -133,7 +133,7 @@ mean arrival at the block's registers, so the top delivers each clock to the
 block's pin about that much ahead of the clock of its own registers next to
 the block.
 
-The figures below come from the views of run F2 (routed, extracted): the
+The figures below come from the views of run F4 (routed, extracted): the
 mean arrival at the registers from scripts/clock_tree.tcl, and the tree
 path from the Liberty models' ``min_clock_tree_path`` and
 ``max_clock_tree_path``, which count the SRAM clock pins too.
@@ -147,16 +147,16 @@ path from the Liberty models' ``min_clock_tree_path`` and
      - tree path, min to max (ps)
    * - ``core_clk``
      - SS
-     - 367
-     - 243 to 415
+     - 362
+     - 260 to 410
    * - ``core_clk``
      - TT
-     - 275
-     - 187 to 313
+     - 271
+     - 197 to 310
    * - ``core_clk``
      - FF
-     - 223
-     - 156 to 256
+     - 220
+     - 162 to 256
    * - ``cfg_clk``
      - SS
      - 125
@@ -164,7 +164,7 @@ path from the Liberty models' ``min_clock_tree_path`` and
    * - ``cfg_clk``
      - TT
      - 94
-     - 83 to 92
+     - 83 to 93
    * - ``cfg_clk``
      - FF
      - 77

@@ -586,10 +586,28 @@ built tree's mean arrival, and timing is repaired at SS and FF.
 
 About 6,900 of the 8,427 ``core_clk`` registers sit behind the 85 clock
 gates, whose branches the builder balances only coarsely against the free
-ones, so skew at the registers is about 80 ps at SS. The project's check
-``scripts/clock_tree.tcl`` reads insertion delay, skew and the slew at
-every clock-tree pin in both modes at SS, TT and FF, against 80 ps at SS and
-FF and 60 ps at TT.
+ones, so skew at the registers is about 90 ps at SS (88.3 ps in run F4).
+The project's check ``scripts/clock_tree.tcl`` reads insertion delay, skew
+and the slew at every clock-tree pin in both modes at SS, TT and FF, against
+80 ps at SS and FF and 60 ps at TT. On F4's routed layout the worst pins
+read 61.7, 56.1 and 55.5 ps.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Repair after global routing holds setup to 8 ps and hold to 10 ps of
+margin, and slew to 20% under the Liberty limit, because the routed wires
+cost F1 and F2 up to 11.6 ps of hold and took pins up to 11 ps past the
+slew limit at 10%. A hold margin of 16 ps would take about 3,000 hold
+buffers instead of 640. The rest is closed on the routed layout by the ECO
+stage (flow/eco.tcl), which reads the routing stage's extracted SPEF and
+repairs setup below zero and hold below 5 ps, since the flow's extraction
+read hold 2.4 ps better than sign-off in F2. It moves only new and resized
+cells and routes their nets again. The tree builder's double-spacing rule
+comes off the root clock nets first, because a router session that starts
+from routed wires checks the supply rails against it. In F4 the ECO resized
+two cells and added four hold buffers, and sign-off read +6.2 ps of setup
+and +4.0 ps of hold.
 
 Power grid
 ----------
@@ -598,5 +616,5 @@ The grid keeps the M1 and M2 rails and adds M5 and M6 straps at a 5.4 um
 pitch, short M7 stubs where the M6 and M8 straps of a net cross, and a mesh
 on M8 (5.4 um pitch) and M9 (10.8 um pitch), 1.6 um wide, with the block's
 supply pins on M9. Each SRAM gets M5 straps over its M4 supply pins.
-Signals use M1 to M7 only. The static drop with every SRAM at 3 mW has not
-been analysed on a routed layout yet.
+Signals use M1 to M7 only. The static drop with every SRAM at 3 mW is
+0.47% per rail (3.3 mV) on F4's routed layout, against 3%.

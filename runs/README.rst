@@ -105,8 +105,45 @@ the fix.
      -
      - 0 router violations; no judged DRC marker
      - 9,651
+   * - L
+     - ``6ac5bd8`` (frozen)
+     - ECO on F2's routed database, sign-off slack
+     - +5.3
+     - 0
+     - +3.0
+     -
+     - 0 router violations after the ECO
+     - 9,652
+   * - F4
+     - ``6ac5bd8`` (frozen)
+     - clock tree
+     - +10.6
+     - 0
+     - +5.0
+     -
+     - not run
+     - 9,608
+   * - F4
+     - ``6ac5bd8`` (frozen)
+     - global route
+     - +8.1
+     - 0
+     - +9.7
+     - no congestion report written
+     - 19,005 after the first detailed-route pass
+     - 9,662
+   * - F4
+     - ``6ac5bd8`` (frozen)
+     - routed, ECO, sign-off
+     - +6.2
+     - 0
+     - +4.0
+     -
+     - 0 router violations; no judged DRC marker
+     - 9,662
 
-Records: `frozen outline, full route and timing ECO <2026-12-25-frozen-outline.rst>`_ (F2),
+Records: `timing ECO on the routed layout <2026-12-25-timing-eco.rst>`_ (L, F4),
+`frozen outline, full route and timing ECO <2026-12-25-frozen-outline.rst>`_ (F2),
 `first full pass <2026-12-25-first-full-pass.rst>`_ (F1),
 `first synthesis and placement <2026-12-24-first-placement.rst>`_
 (S1, P1, P2).

@@ -11,19 +11,22 @@ at 1.0 GHz.
 
 ![final layout](runs/final.png)
 
-The picture is the final database of run F2 (runs/README.rst), without
+The picture is the final database of run F4 (runs/README.rst), without
 filler and decap: the SRAMs in grey, cells by threshold voltage (LVT blue,
 RVT green, SLVT red), the notch in the northeast, pins in magenta.
 
-**Status: not signed off.** The RTL is frozen (see below). Run F2 took the
-design on the frozen outline through every stage, with a complete detailed
-route, to GDS and the hand-off views, and `make signoff` ran every check in
-both modes at SS, TT and FF: SIGNOFF FAIL. Routing, DRC (on the deck's
-sample of windows) and LVS now pass. Hold misses by 1.8 ps at FF on two
-port paths, two data pins are over the slew limit at SS, and ten clock-tree
-pins are over the project's 60 ps at TT. The run's other failures were
-pending rows for checks that now pass and a Makefile ordering fault, both
-mended since. The open items are listed below and in signoff/pending.
+**Status: SIGNOFF PASS, from a `make signoff` that reused the build of a
+clean one.** The RTL is frozen (see below). Run F4, one
+`make signoff` from a clean clone of commit `d3c1eaf`, took the design on
+the frozen outline through every stage, the timing ECO on the routed
+layout included, to GDS and the hand-off views, and ran every check in both
+modes at SS, TT and FF. Every project check passed. Its sign-off run failed
+only on pending rows for the misses that F4 closed and on the committed
+views, which were F2's. Commit `328b836` commits F4's views and removes the
+rows, and changes no stage input. `make signoff` of that commit in the same
+clone found every stage up to date, ran the project checks and the sign-off
+run again, and ended SIGNOFF PASS with every project check passing. Nothing is
+pending.
 
 ## RTL freeze
 
@@ -37,29 +40,26 @@ grid (bounding box 48,541 um2), from run F2 on.
 
 ## Targets and measured results
 
-Figures come from run F2 on the frozen RTL: one `make signoff` from a clean
-clone of commit `5d5d325` through detailed routing, then the ECO stage of
-commit `e1e12b9` and the stages after it (runs/2026-12-25-frozen-outline.rst).
+Figures come from run F4 on the frozen RTL (runs/2026-12-25-timing-eco.rst).
 They are the sign-off run's (build/signoff/calvia_ppu, recorded in
 runs/signoff.csv) or, where named, the project's own checks on the final
-database with its extracted SPEF. Later commits change the clock tree and
-global-route stages, the Makefile's order, the pending rows and documents.
+database with its extracted SPEF.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 ps | +5.3 ps | signoff slack |
-| hold at FF, 10 ps uncertainty | >= 0 ps | -1.8 ps, two port paths (2.3 ps in all) | signoff slack |
-| sibling-cost loop slack at SS | >= 0 ps | +9.4 ps | scripts/loop_path.tcl |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 ps | +6.2 ps | signoff slack |
+| hold at FF, 10 ps uncertainty | >= 0 ps | +4.0 ps | signoff slack |
+| sibling-cost loop slack at SS | >= 0 ps | +7.9 ps | scripts/loop_path.tcl |
 | CTU throughput | <= 2,048 cycles | 2,048 cycles (`FIGURE ctu_cycles`) | bench `+test=workload` |
 | cost at the pins to the issue it shapes | <= 4 cycles | 2 cycles (`FIGURE cost_latency`) | bench `+test=cost_loop` |
-| SLVT share of cells | <= 25% | 7.3% (5,027 of 68,891) | scripts/slvt_share.tcl |
-| cells | about 50,000 (sign-off bar 150,000) | 60,735 without buffers and ties; 68,891 in all | signoff size, scripts/slvt_share.tcl |
+| SLVT share of cells | <= 25% | 7.3% (5,022 of 69,005) | scripts/slvt_share.tcl |
+| cells | about 50,000 (sign-off bar 150,000) | 60,735 without buffers and ties; 69,005 in all | signoff size, scripts/slvt_share.tcl |
 | utilization of the L | 54% at RTL freeze | 53.5% at S = 220.32 um | scripts/utilization.tcl |
-| register clock-pin slew at TT | <= 60 ps | 56.5 ps | signoff clocks |
-| clock-path slew at every tree pin | <= 80 ps at SS and FF, 60 ps at TT | 77.4, 71.7 and 68.8 ps; 10 pins over 60 ps at TT | scripts/clock_tree.tcl |
-| core_clk skew at the registers, SS | | 95.6 ps (insertion 320 to 416 ps) | scripts/clock_tree.tcl |
-| port registers from the mean clock arrival, SS | <= 50 ps | 45.0 ps | signoff clocks |
-| static IR drop, each SRAM at 3 mW | <= 3% per rail | 0.46% (3.2 mV); power 47.4 mW | signoff ir, power |
+| register clock-pin slew at TT | <= 60 ps | 56.1 ps | signoff clocks |
+| clock-path slew at every tree pin | <= 80 ps at SS and FF, 60 ps at TT | 61.7, 56.1 and 55.5 ps | scripts/clock_tree.tcl |
+| core_clk skew at the registers, SS | | 88.3 ps (insertion 323 to 411 ps) | scripts/clock_tree.tcl |
+| port registers from the mean clock arrival, SS | <= 50 ps | 44.1 ps | signoff clocks |
+| static IR drop, each SRAM at 3 mW | <= 3% per rail | 0.47% (3.3 mV); power 47.5 mW | signoff ir, power |
 | coverage, lines and branches | >= 90% | 100% and 100% | signoff coverage |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | signoff mutants |
 | scan shift through all 16 chains | no broken or inverted bit | pass, 8,508 flops | scripts/scan_shift.py |
@@ -139,53 +139,36 @@ committed files.
   after reset passes (scripts/four_state.sh).
 - Scan: sixteen chains stitched by location after global placement, chains 0
   to 14 on core_clk and 15 on cfg_clk, synchronizer pairs kept in order;
-  the shift simulation passes on F2's final netlist (scripts/scan_shift.py).
+  the shift simulation passes on F4's final netlist (scripts/scan_shift.py).
 - Floorplan on the outline fixed at RTL freeze (S = 220.32 um), pins on
-  routing tracks; the floorplan check passes on F2's placed and final
+  routing tracks; the floorplan check passes on F4's placed and final
   databases and fails on F1's outline.
-- Routing: F2's detailed route converged to no violation in 90 minutes on 12
-  threads; sign-off routing, LVS and DRC (judged rules, 106 of 529 windows)
-  pass.
-- Clock tree: no clock-tree pin over 80 ps at SS or FF on F2's extracted
-  layout (review finding R6 at SS and FF), register clock pins at most
-  56.5 ps at TT, port registers within 45 ps of the mean arrival.
-- Sign-off checks that pass on F2: lock, design, bench, coverage, mutants,
-  goals, gatesim, size, equiv, rtl, structure, crossings, placement,
-  macros, grid, routing, power, IR drop, DRC, LVS, corners, parasitics,
-  clocks, sdc, constrained and exceptions; rebuilt passes with F2's views
-  committed (`signoff run --only rebuilt`). The kit has no antenna rules,
-  so antenna does not apply.
+- Routing: F4's detailed route converged to no violation in 88.5 minutes on
+  12 threads, and the ECO's route in four passes; sign-off routing, LVS and
+  DRC (judged rules, 106 of 529 windows) pass.
+- Timing: the ECO stage repairs hold below 5 ps on the routed extraction
+  and setup below zero, with the root clock nets' spacing rule taken off
+  before its route. F4 signs off at +6.2 ps of setup and +4.0 ps of hold.
+- Clock tree: every clock-tree pin within 80 ps at SS and FF and within
+  60 ps at TT on F4's extracted layout (review finding R6), port registers
+  within 44.1 ps of the mean arrival.
+- Sign-off: every check of `make signoff` of `328b836` on F4's databases
+  passes, apart from those that do not apply (frozen, antenna, levels,
+  faults, record). The kit has no antenna rules.
 - Hand-off views: LEF abstract with the notch free, Liberty at SS, TT and FF
-  each from a session of its own (F2's, committed under views/), netlist,
+  each from a session of its own (F4's, committed under views/), netlist,
   SPEF and SDC; doc/integration.rst describes them.
 
 ## Open
 
-- F2's whole sign-off run ended SIGNOFF FAIL. Besides the open rows below,
-  routing, DRC, LVS and clocks failed only because their pending rows were
-  still listed after they passed (rows removed), and rebuilt found no views
-  because `make signoff` started the run while it built them (the views are
-  now built first).
-- Hold: -1.8 ps at FF on two paths from `cost_value[5]`, where the flow's own
-  extraction read +0.6 ps, so the ECO stage (margin 0) left them. The
-  global-route hold margin is now 16 ps instead of 10. A run from F2's
-  placement reached +15.6 ps at global routing with it, but with 3,005 hold
-  buffers against 640; it has no routed result.
-- Electrical: two data pins at 325.5 and 331.0 ps against the Liberty's
-  320 ps at SS. The global-route slew margin is now 20% instead of 10%; not
-  yet run.
-- Clock tree at TT: ten pins over the project's 60 ps (u_s0a's clock pin at
-  71.7 ps and the inputs of the branch-buffer copies up to 66.6 ps). The
-  tree stage now puts each SRAM's last repeater in front of its pin and the
-  copies a third of the way to their groups; at global routing that gave
-  30.5 ps at the worst SRAM pin and 72.7 ps at SS for the copies (scratch
-  run), not yet on a routed layout. Register skew at SS is 95.6 ps.
-- ECO: the stage's detailed route after three hold buffers found 571
-  violations in its first pass and 569 in its second, and was stopped. A
-  diagnostic run showed all of them between supply rails and the clock root
-  nets that carry the tree builder's double-spacing rule on M1 and M2,
-  which the first route had left clean. The stage now acts only on negative
-  slack; removing the rule is not yet tried.
+- F4's databases come from `make signoff` of `d3c1eaf` from a clean clone.
+  The passing `make signoff` of `328b836` reused them, since no stage input
+  changed. No clean `make signoff` of a later commit has run.
+- Setup lost 14.8 ps from global routing to the routed extraction in F4
+  (2.5 ps in F2), on `u_regbank.rdata_hold[29]`, which the ECO met by
+  resizing. The cause was not traced.
+- The DRC deck runs on its sample of 106 of 529 windows, not on the whole
+  die.
 - The four mutants that change no output survive (tb/README.rst).
 - The documents do not say whether a weight write that the core's
   synchronizer has seen during a core reset must be performed after a cfg
