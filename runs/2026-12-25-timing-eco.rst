@@ -90,9 +90,22 @@ Stages of F4
      - 
 
 Setup lost 14.8 ps from global routing to the routed extraction, against
-2.5 ps in F2. The worst endpoint was ``u_regbank.rdata_hold[29]``, and the
-ECO met it by resizing one cell and swapping another's threshold voltage.
-This record does not trace why that path lost so much more than in F2. The
+2.5 ps in F2. The worst endpoint was ``u_regbank.rdata_hold[29]``, on the
+register-read path from ``cfg_clk``'s held address, which the constraints
+bound to 1 ns by ``set_max_delay``. A report of that path on the routing
+stage's database and SPEF (scratch run P) shows most of the loss in two
+buffered address-decode nets::
+
+     87   70.9   65.4   48.7  372.0 v place7513/Y (BUFx10_ASAP7_75t_L)
+                222.7   72.4  444.5 v place7512/A (BUFx6f_ASAP7_75t_SL)
+     77   57.0   95.2   59.0  503.4 v place7512/Y (BUFx6f_ASAP7_75t_SL)
+                201.0   62.7  566.2 v _123605_/B (AND2x2_ASAP7_75t_R)
+     ...
+                              -6.7   slack (VIOLATED)
+
+The same start and end read +15.4 ps on global-route parasitics. The ECO
+met the path by resizing one cell and swapping another's threshold
+voltage. Splitting those nets further was not tried. The
 worst hold after the ECO read +5.3 ps in the flow and +4.0 ps in
 sign-off, where it is on the ``smp_qp[3]`` input.
 
@@ -169,4 +182,6 @@ What was not run
 ----------------
 
 The DRC deck ran on its default sample of 106 windows, not on the whole
-die. The setup loss on ``u_regbank.rdata_hold[29]`` was not traced.
+die. The path into ``u_regbank.rdata_hold[29]`` was read on the routed
+database only at SS, and the global-route figure comes from a fresh global
+route of F4's global-route database.

@@ -165,8 +165,11 @@ committed files.
   The passing `make signoff` of `328b836` reused them, since no stage input
   changed. No clean `make signoff` of a later commit has run.
 - Setup lost 14.8 ps from global routing to the routed extraction in F4
-  (2.5 ps in F2), on `u_regbank.rdata_hold[29]`, which the ECO met by
-  resizing. The cause was not traced.
+  (2.5 ps in F2), on the register-read path into
+  `u_regbank.rdata_hold[29]` (+15.4 ps at global routing, -6.7 ps routed),
+  which the ECO met by resizing. Most of the loss is in the wires of two
+  buffered address-decode nets of 87 and 77 loads (72 and 63 ps at SS).
+  Splitting them further was not tried.
 - The DRC deck runs on its sample of 106 of 529 windows, not on the whole
   die.
 - The four mutants that change no output survive (tb/README.rst).
