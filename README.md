@@ -179,7 +179,10 @@ committed files.
 - In the cost_loop run at most three back-to-back costs in a row change the
   very next issue, because issues run ahead of costs (tb/README.rst).
 - CI took 1,471 s (24.5 minutes) on its last landing, above the aim of 20.
-  The function run and the flow run now go side by side, which is not yet
-  timed in CI.
+  The function run and the flow run now go side by side. `.ci/run` of
+  commit `13545e2` from a clean clone with an empty HOME, on this machine,
+  took 1,345 s (22.4 minutes). The function run took about 5 minutes, so
+  the flow is now the long pole, and global placement (11.5 minutes) is
+  most of it.
 - The block has one flat level, so no flat timing across a hierarchy is
   needed.
