@@ -82,3 +82,9 @@ max = 2048
 [[goal]]
 figure = "bench_max_cost_latency"
 max = 4
+
+# outline fixed at RTL freeze: bounding box of the L at 54% utilization,
+# side 220.32 um on the placement grid
+[[goal]]
+figure = "die_area_um2"
+max = 48541
