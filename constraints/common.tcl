@@ -9,6 +9,12 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 set_max_transition 80 -clock_path [all_clocks]
 
+# Design rules
+# A buffered net of 32 loads has about 26 ps of wire and pin load at SS.
+# Without a limit the decode nets of the register bank reached the router
+# with 87 loads.
+set_max_fanout 32 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
