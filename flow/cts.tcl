@@ -214,6 +214,78 @@ foreach clock {core_clk cfg_clk} {
 }
 global_connect
 
+# Early clock gates
+# The builder balances the gated trees with whole delay buffers and leaves
+# some gates' registers stages ahead of the rest (88 ps of skew at SS in
+# F4). A gate whose registers arrive on average more than half a stage
+# before the mean of all registers gets a BUFx12 in front of its clock pin
+# for each stage it is early.
+proc gated_registers {output} {
+  set registers {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set inst [$pin instance]
+    if {[get_property [get_lib_cells -of_objects $inst] is_buffer]} {
+      # The builder's dummy loads have no net on their output.
+      set next [get_pins -of_objects $inst -filter "direction == output"]
+      set next_net [get_nets -quiet -of_objects $next]
+      if {$next_net ne "" && $next_net ne "NULL"} {
+        lappend registers {*}[gated_registers $next]
+      }
+    } elseif {[get_property $pin is_register_clock]} {
+      lappend registers $pin
+    }
+  }
+  return $registers
+}
+
+# Latest rising arrival at a clock pin over the corners, in ps
+proc clock_arrival {pin} {
+  set arrival 0
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set arrival [expr {max($arrival, [[$paths next] arrival])}]
+  }
+  $paths finish
+  return [expr {1e12 * $arrival}]
+}
+
+# A search is run first so that the arrivals are in the timing graph.  Its
+# slack is against the port budgets of the ideal clocks and means nothing.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+set arrivals [lmap pin [all_registers -edge_triggered -clock core_clk -clock_pins] {clock_arrival $pin}]
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+# One BUFx12 stage of the tree, input to input, is about 27 ps at SS.
+set gate_stage 27
+set gate_buffers 0
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  set registers [gated_registers [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]
+  if {![llength $registers]} continue
+  set gate_arrival [expr {[tcl::mathop::+ {*}[lmap pin $registers {clock_arrival $pin}]] / [llength $registers]}]
+  set stages [expr {round(($mean_arrival - $gate_arrival) / $gate_stage)}]
+  if {$stages < 1} continue
+  set pin [sta::sta_to_db_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]]
+  lassign [$pin getAvgXY] found x y
+  set name clkbuf_gate_[string map {. _ [ _ ] _ \\ {}} [get_full_name $gate]]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$pin getNet]
+  [$buffer findITerm Y] connect $net
+  $pin disconnect
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  for {set index 2} {$index <= $stages} {incr index} {
+    set net [insert_repeater $net $x $y ${name}_$index]
+  }
+  incr gate_buffers $stages
+  puts [format "clock gate %s: registers at %.1f ps against a mean of %.1f, %d buffers" \
+    [get_full_name $gate] $gate_arrival $mean_arrival $stages]
+}
+puts "early clock gates: $gate_buffers buffers"
+
 # Legal placement of the tree, then timing with the tree built.  The
 # constraints are read again so that port budgets count from the mean
 # arrival of the built tree.
