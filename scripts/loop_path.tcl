@@ -43,6 +43,35 @@ set slack [get_property [lindex $paths 0] slack]
 set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
 set startpoint [get_full_name [get_property [lindex $paths 0] startpoint]]
 
+# Stages along the worst path
+# The flat netlist keeps no names inside the loop, so each cell output is
+# labelled with the register groups that first join the path's fan-in there
+# (threshold_q starts the compare, next_node_q and skip_node_q the issue
+# select, phase_q and the skid entry the issue gating).
+set seen {}
+set stages {}
+foreach point [get_property [lindex $paths 0] points] {
+  set pin [get_property $point pin]
+  if {[get_property $pin direction] ne "output"} continue
+  set joined {}
+  foreach start [get_fanin -to $pin -startpoints_only -flat] {
+    regsub {/[A-Za-z0-9]+$} [get_full_name $start] {} group
+    regsub {\$.*$} $group {} group
+    regsub {\[[0-9]+\]$} $group {} group
+    if {![dict exists $seen $group]} {
+      dict set seen $group 1
+      lappend joined $group
+    }
+  }
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  lappend stages [format "%8.1f  %-44s %-22s %s" [get_property $point arrival] \
+    [get_full_name $pin] $cell [lsort $joined]]
+}
+set stream [open $report a]
+puts $stream "\nArrival (ps), output pin, cell, register groups that join the fan-in there"
+puts $stream [join $stages "\n"]
+close $stream
+
 # The level budgets close the same loop inside the walker
 set walker_slack [get_property [lindex [find_timing_paths -path_delay max -corner slow \
   -from $cost_register] 0] slack]
