@@ -303,11 +303,69 @@ Colliding requests
      - an answered access stays answered with its data; an unanswered one is
        performed after the reset
    * - ``cfg_rst_n`` during a register access
-     - ``reg_ack`` falls; the access is performed once or not at all; held
-       address and data do not change
+     - ``reg_ack`` falls; the access is performed once or not at all, as the
+       next section gives for a weight write; held address and data do not
+       change
    * - both resets together
-     - as each alone; an access that the core had not yet seen is dropped
+     - as each alone; an access that the core had not yet performed is dropped
    * - ``core_rst_n`` in mid-traffic
      - CTUs in flight and outstanding issues are lost; ``smp_ready``,
        ``cost_ready`` and ``dec_valid`` fall at the assertion and stay low until
        the synchronous reset ends
+
+Weight write cut by a cfg reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core performs a weight write in four core_clk cycles. It starts the
+access, reads the SRAM word, waits for the data and writes the merged word,
+and it needs the synchronized request level in all four cycles. A cfg reset
+drops the front end's request level. If the synchronized level is low in
+any of the four cycles, the core abandons the write and the word keeps its
+old value, so a write is never half done.
+
+A write that waits on a core reset starts in the first core_clk cycle after
+the core's synchronous reset ends. Whether it survives a cfg reset therefore
+depends only on when the dropped request level reaches the core, compared
+with the release of the core reset. Note that a write whose request level
+is dropped while the core is still in reset is dropped, even though the
+core's request synchronizer held the request during the reset. A new
+request that repeats it after the cfg reset is an access of its own.
+
+The rule below holds for a write that the front end took before
+``core_rst_n`` rose. The front end takes a request at the first cfg_clk
+edge at which ``reg_req`` is high and ``reg_ack`` is low, while it is out of
+reset. We number the core_clk rising edges after the rise of ``core_rst_n``
+from 1, and the cfg_clk rising edges after the fall of ``cfg_rst_n`` in the
+same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cfg_clk edges after the fall of ``cfg_rst_n``
+     - the cut write
+   * - edge 4 before core_clk edge 5
+     - is dropped
+   * - edge 3 after core_clk edge 7
+     - is performed once
+   * - otherwise
+     - is performed once or dropped
+
+The window follows from the synchronizers on the way. The core's
+synchronous reset ends at core_clk edge 4 after ``core_rst_n`` rises, so the
+four cycles of the write end at edge 8. The front end's synchronous reset
+rises at cfg_clk edge 2 after ``cfg_rst_n`` falls, its request level falls
+at edge 3, and the request synchronizer passes the fall on at the second
+core_clk edge after that. Without metastability, as in RTL simulation, the
+write is therefore performed exactly when cfg_clk edge 3 comes after
+core_clk edge 6. Three flops on the way sample a signal that is
+asynchronous to their clock. They are the first flop of the core reset
+synchronizer at the release, the first delay flop of the cfg reset
+synchronizer at the assertion, and the first stage of the request
+synchronizer. Each can resolve one cycle of its own clock later in silicon,
+and the window covers every combination.
+
+For example, if ``core_rst_n`` rises at 100.2 ns and core_clk rises at every
+x.5 ns, core_clk edge 5 is at 104.5 ns and edge 7 at 106.5 ns. The write is
+dropped when cfg_clk edge 3 comes before 99.5 ns, because edge 4 then comes
+before 104.5 ns, and it is performed when edge 3 comes after 106.5 ns. In
+simulation it is performed when edge 3 comes after 105.5 ns.

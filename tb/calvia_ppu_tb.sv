@@ -1922,10 +1922,19 @@ module calvia_ppu_tb;
   localparam logic [11:0] WAIT_FOLLOW = ADDR_WEIGHT + 4 * 9 + 1;
   localparam logic [11:0] WAIT_JUNK = ADDR_WEIGHT + 4 * 100 + 3;
 
+  // release window of a cut write
+  localparam int CUT_DROP_CFG_EDGE = 4;
+  localparam int CUT_DROP_CORE_EDGE = 5;
+  localparam int CUT_PERFORM_CFG_EDGE = 3;
+  localparam int CUT_PERFORM_CORE_EDGE = 7;
+
   logic [11:0] wait_address [0:5];
   logic [31:0] wait_known [0:5];
   int wait_performed = 0;
   int wait_dropped = 0;
+  int cut_must_drop = 0;
+  int cut_must_perform = 0;
+  int cut_either = 0;
 
   task automatic wait_iteration(int core_cycles, real cut, real cfg_length, int follow, int iteration);
     logic [31:0] old_value;
@@ -1937,6 +1946,9 @@ module calvia_ppu_tb;
     bit follow_answered;
     bit reset_over;
     bit standing;
+    bit taken;
+    real core_edge [1:CUT_PERFORM_CORE_EDGE];
+    real cfg_edge [1:CUT_DROP_CFG_EDGE];
     string what;
 
     old_value = wait_known[0];
@@ -1957,6 +1969,7 @@ module calvia_ppu_tb;
       begin
         #(cut);
         standing = reg_req;
+        taken = reg_req && monitor_previous_req;
         cfg_rst_n = 1'b0;
         #0.2;
         reg_we = 1'b1;
@@ -1965,6 +1978,38 @@ module calvia_ppu_tb;
         #(cfg_length - 0.2);
         cfg_rst_n = 1'b1;
         reset_over = 1'b1;
+      end
+
+      // core_clk edges after the core release
+      begin
+        int count;
+        real release_time;
+        @(posedge core_rst_n);
+        release_time = $realtime;
+        count = 0;
+        while (count < CUT_PERFORM_CORE_EDGE) begin
+          @(posedge core_clk);
+          if ($realtime > release_time) begin
+            count++;
+            core_edge[count] = $realtime;
+          end
+        end
+      end
+
+      // cfg_clk edges after the cfg reset assertion
+      begin
+        int count;
+        real assert_time;
+        @(negedge cfg_rst_n);
+        assert_time = $realtime;
+        count = 0;
+        while (count < CUT_DROP_CFG_EDGE) begin
+          @(posedge cfg_clk);
+          if ($realtime > assert_time) begin
+            count++;
+            cfg_edge[count] = $realtime;
+          end
+        end
       end
 
       // the write, then an access in the first cfg_clk cycle after the cfg reset
@@ -2001,6 +2046,23 @@ module calvia_ppu_tb;
       fail($sformatf("%s: word holds %08h, neither the old %08h nor the written %08h", what, data, old_value, new_value));
     if (standing && data === new_value) wait_performed++;
     if (standing && data !== new_value) wait_dropped++;
+
+    // release window of a taken write
+    if (taken) begin
+      if (cfg_edge[CUT_DROP_CFG_EDGE] < core_edge[CUT_DROP_CORE_EDGE]) begin
+        cut_must_drop++;
+        if (data === new_value)
+          fail($sformatf("%s: cut write performed, expected dropped: cfg_clk edge %0d after the cfg reset at %0.3f ns, core_clk edge %0d after the core release at %0.3f ns",
+                         what, CUT_DROP_CFG_EDGE, cfg_edge[CUT_DROP_CFG_EDGE], CUT_DROP_CORE_EDGE, core_edge[CUT_DROP_CORE_EDGE]));
+      end else if (cfg_edge[CUT_PERFORM_CFG_EDGE] > core_edge[CUT_PERFORM_CORE_EDGE]) begin
+        cut_must_perform++;
+        if (data !== new_value)
+          fail($sformatf("%s: cut write dropped, expected performed: cfg_clk edge %0d after the cfg reset at %0.3f ns, core_clk edge %0d after the core release at %0.3f ns",
+                         what, CUT_PERFORM_CFG_EDGE, cfg_edge[CUT_PERFORM_CFG_EDGE], CUT_PERFORM_CORE_EDGE, core_edge[CUT_PERFORM_CORE_EDGE]));
+      end else begin
+        cut_either++;
+      end
+    end
     wait_known[0] = data;
     for (int i = 1; i < 6; i++) begin
       reg_expect(wait_address[i], wait_known[i], $sformatf("%s: word %03h", what, wait_address[i]));
@@ -2058,6 +2120,8 @@ module calvia_ppu_tb;
     end
     $display("cfg reset around the core release: of the writes it cut, %0d performed and %0d dropped", wait_performed, wait_dropped);
     $display("%0d reset positions", iteration);
+    $display("cut writes taken before the core release: %0d to be dropped, %0d to be performed, %0d inside the window",
+             cut_must_drop, cut_must_perform, cut_either);
 
     // the port and the register bank still work
     reg_write(ADDR_QP_THRESHOLD, 32'h2b);
