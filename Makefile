@@ -32,6 +32,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/calvia_ppu/base
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: FORCE ci synth floorplan pdn scan place global-place ci-flow check-floorplan \
+        ci-sources ci-function ci-early ci-checks-func ci-checks-shift \
         stitch cts global-route route eco final gds clock-tree utilization scan-shift \
         slvt-share loop-path corner-density picture clean signoff four-state check-floorplan-final views
 
@@ -210,13 +211,14 @@ picture: $(BUILD_DIR)/place.odb
 # OpenSTA, so its messages are looked for in the logs.
 UNMATCHED := STA-(0363|0364|0365|0366|0367|0368|0369|0471)
 
-ci-flow: $(BUILD_DIR)/global_place.odb
-	for mode in func shift; do \
-	  MODE=$$mode LOG_NAME=ci_checks_$$mode DATABASE=global_place $(STAGE) ci_checks || exit 1; \
-	  if grep -E '$(UNMATCHED)' $(BUILD_DIR)/logs/ci_checks_$$mode.log; then \
-	    echo "constraints of $$mode name objects that do not exist"; exit 1; fi; \
-	done
-	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/check_floorplan.py $(BUILD_DIR)/global_place.def
+ci-flow: ci-checks-func ci-checks-shift check-floorplan
+
+# Checks in each mode
+CI_CHECK_THREADS ?= 2
+ci-checks-func ci-checks-shift: ci-checks-%: $(BUILD_DIR)/global_place.odb
+	MODE=$* LOG_NAME=ci_checks_$* DATABASE=global_place THREADS=$(CI_CHECK_THREADS) $(STAGE) ci_checks
+	@if grep -E '$(UNMATCHED)' $(BUILD_DIR)/logs/ci_checks_$*.log; then \
+	  echo "constraints of $* name objects that do not exist"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -254,21 +256,31 @@ signoff: $(BUILD_DIR)/6_final.gds
 # the placed database.  Each signoff run has its own output folder.
 SIGNOFF_THREADS ?= 8
 
-# The function run and the flow run side by side, to keep CI near 20
-# minutes; the function run's output follows the flow's.
+# Every part of CI side by side.  Make keeps going past a failure so that
+# every check reports, and prints each target's output whole when it ends.
 ci:
-	$(PYTHON_EXE) $(PROJECT_ROOT)/model/test_ppu_model.py
-	$(PYTHON_EXE) $(PROJECT_ROOT)/tests/gen_cases.py --check
-	bash $(PROJECT_ROOT)/scripts/lint.sh
-	bash $(PROJECT_ROOT)/scripts/four_state.sh
-	@mkdir -p $(BUILD_DIR)/logs; status=0; failed=""; \
-	signoff run signoff/calvia_ppu.toml --only lock,design,bench,mutants,coverage \
+	@$(MAKE) --no-print-directory -k -j 5 -O ci-sources ci-function ci-flow ci-early \
+	  || { echo "make ci: failed"; exit 1; }
+
+# The checks beside the flow run at low priority, so that a loaded host
+# gives the flow its cores first; they still end long before it.
+BACKGROUND := nice -n 10
+
+ci-sources:
+	$(BACKGROUND) $(PYTHON_EXE) $(PROJECT_ROOT)/model/test_ppu_model.py
+	$(BACKGROUND) $(PYTHON_EXE) $(PROJECT_ROOT)/tests/gen_cases.py --check
+	$(BACKGROUND) bash $(PROJECT_ROOT)/scripts/lint.sh
+	$(BACKGROUND) bash $(PROJECT_ROOT)/scripts/four_state.sh
+
+# The signoff runs get no make flags, so that no make inside them joins
+# this make's job slots.
+ci-function:
+	@mkdir -p $(BUILD_DIR)/logs
+	@MAKEFLAGS= $(BACKGROUND) signoff run signoff/calvia_ppu.toml --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/ci-function -j $(SIGNOFF_THREADS) \
-	  > $(BUILD_DIR)/logs/ci_function.log 2>&1 & function=$$!; \
-	{ $(MAKE) ci-flow && \
-	  signoff run signoff/calvia_ppu.toml --early $(BUILD_DIR)/global_place.odb \
-	    --out build/signoff/ci-early -j $(SIGNOFF_THREADS); } || { status=1; failed="$$failed flow"; }; \
-	wait $$function || { status=1; failed="$$failed function"; }; \
-	cat $(BUILD_DIR)/logs/ci_function.log; \
-	if [ $$status -ne 0 ]; then echo "make ci: failed:$$failed"; fi; \
-	exit $$status
+	  > $(BUILD_DIR)/logs/ci_function.log 2>&1; status=$$?; \
+	cat $(BUILD_DIR)/logs/ci_function.log; exit $$status
+
+ci-early: $(BUILD_DIR)/global_place.odb
+	MAKEFLAGS= signoff run signoff/calvia_ppu.toml --early $(BUILD_DIR)/global_place.odb \
+	  --out build/signoff/ci-early -j $(SIGNOFF_THREADS)
