@@ -66,6 +66,27 @@ foreach inst [$block getInsts] {
     dict set branches [[$inst findITerm A] getNet] 1
   }
 }
+
+# The builder can also drive 16 buffers of a gated tree straight from its
+# root, over 70 um and more (94 ps at SS under the squarer's gate at global
+# route). Every clock net with ten or more buffer loads is split the same
+# way.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set buffer_loads 0
+  set other_loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      incr buffer_loads
+    } else {
+      incr other_loads
+    }
+  }
+  if {$buffer_loads >= 10 && $other_loads == 0} {
+    dict set branches $net 1
+  }
+}
 set copies 0
 foreach net [dict keys $branches] {
   set driver ""
