@@ -45,19 +45,19 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
 # branch point to the group's centre (halfway left the copies' own input
 # at 83 ps in F2's global route).  The number of levels stays the same, so
 # the balance between branches does too.
-proc split_groups {loads} {
+proc split_groups {loads {depth 8}} {
   set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
   set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
   set width [expr {[lindex $xs end] - [lindex $xs 0]}]
   set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $loads] < 2 || $width + $height <= 40 * $::dbu} {
+  if {[llength $loads] < 2 || $width + $height <= 40 * $::dbu || $depth == 0} {
     return [list $loads]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $loads]
   set middle [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$middle - 1}]]] \
-            [split_groups [lrange $sorted $middle end]]]
+  return [concat [split_groups [lrange $sorted 0 [expr {$middle - 1}]] [expr {$depth - 1}]] \
+            [split_groups [lrange $sorted $middle end] [expr {$depth - 1}]]]
 }
 
 set branches {}
@@ -102,12 +102,22 @@ foreach net [dict keys $branches] {
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
   set feed [[$driver findITerm A] getNet]
   lassign [$driver getLocation] branch_x branch_y
+
+  # A clock gate's output takes one copy at most, beside the root buffer.
+  # Three BUFx12 inputs spread out took an ICGx1's output to 81 ps at SS.
+  set depth 8
+  set reach 0.35
+  set gate [$feed getFirstOutput]
+  if {$gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
+    set depth 1
+    set reach 0.0
+  }
   set index 0
-  foreach group [split_groups $loads] {
+  foreach group [split_groups $loads $depth] {
     set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
     set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
-    set x [expr {round($branch_x + 0.35 * ($centre_x - $branch_x))}]
-    set y [expr {round($branch_y + 0.35 * ($centre_y - $branch_y))}]
+    set x [expr {round($branch_x + $reach * ($centre_x - $branch_x))}]
+    set y [expr {round($branch_y + $reach * ($centre_y - $branch_y))}]
     if {$index == 0} {
       $driver setLocation $x $y
     } else {
