@@ -7,8 +7,9 @@ specification (Calvia-PPU specification) carries each fix. A second reading
 of the plan added findings S1 to S3, which were also confirmed against the
 plan and fixed in the specification.
 
-The last column names the test or run that covers the finding. Runs of the
-top-level testbench are named by their plusargs.
+The last column names the test, check or run that covers the finding. Runs
+of the top-level testbench are named by their plusargs (Calvia-PPU
+testbench, Running), and the model's self-checks by their test names.
 
 .. list-table::
    :header-rows: 1
@@ -25,15 +26,17 @@ top-level testbench are named by their plusargs.
      - serious
      - Two summary beats told apart by ``dec_kind``: the root cost, then the
        QT choices in ``dec_data[20:0]``.
-     - ``test=workload`` checks both beats of every CTU against the model
+     - ``+test=workload``, which compares both summary beats of every CTU
+       with the model's
    * - R2
      - A registered ``dec_ready`` high in cycle 10 and low in cycle 11 makes
        the walker drop node 6; the opposite pattern sends a node twice.
      - serious
      - ``dec_ready`` enables only a two-entry output buffer; the walker sees a
        registered count of free entries.
-     - ``test=stalls``: ``dec_ready`` low for one cycle at every position of a
-       burst, and for random stretches
+     - ``+test=stalls +seed=3`` (``dec_ready`` low for one cycle after 0 to 7
+       transfers, after a full buffer at every burst position and in random
+       stretches) and ``+test=stalls +seed=4 +case=prune``
    * - R3
      - A QT-only 16x16 child returns all ones under a cost contract that
        excludes the quad split, so its 32x32 parent is pruned although the
@@ -41,8 +44,8 @@ top-level testbench are named by their plusargs.
      - serious
      - The returned cost covers every option in the issued mask except the
        quad split of a node that descends; at 16x16 it includes the 8x8 split.
-     - model self-check and ``test=prune`` (QT-only 16x16 under a QT-only
-       32x32 node)
+     - the model self-check ``test_qt_only_sixteen`` and ``+test=prune``
+       (a QT-only 16x16 node under a QT-only 32x32 node)
    * - R4
      - A core reset during a register read clears done and the read data
        while the cfg side has already sampled done, so the port acknowledges
@@ -50,8 +53,9 @@ top-level testbench are named by their plusargs.
      - serious
      - The core side of the handshake is not cleared by the core reset; done
        never rises during it; an unanswered access is performed afterwards.
-     - ``test=reset_transfer``: each reset and both in each core_clk cycle of
-       a weight read and write, at two cfg_clk phases
+     - ``+test=reset_transfer`` (each reset and both asserted in every
+       core_clk cycle of a weight read and a weight write, at two cfg_clk
+       phases)
    * - R5
      - A port flop with a synchronous reset keeps ``smp_ready`` high after an
        asynchronous reset assertion, so the fetch unit counts a beat that is
@@ -60,26 +64,28 @@ top-level testbench are named by their plusargs.
      - Every ready, valid and acknowledge output is ANDed with its domain's
        asynchronously cleared synchronizer output; every clock gate's enable
        includes the reset.
-     - ``test=reset_traffic`` at random points in mid-traffic, and the
-       four-state simulation of the control outputs after reset
-       (``scripts/four_state.sh``)
+     - ``+test=reset_traffic +seed=1`` (core reset inside a walk) and
+       ``+test=reset_traffic +seed=2`` (core reset at a random point of the
+       first CTUs), and the four-state simulation of the control outputs
+       from the reset assertion on (``make four-state``)
    * - R6
      - A clock tree built to 60 ps at TT reads about 87 ps at SS; an SRAM
        clock pin on a BUFx4 leaf reads 81 ps at TT.
      - serious
      - The SDC limits clock-path slew to 80 ps and the tree is built to meet
        it at SS, with a strong leaf buffer for each SRAM clock pin.
-     - ``scripts/clock_tree.tcl`` on the final layout at every corner and
-       mode, run in ``make signoff``. Run F4: worst pin 61.7 ps at SS,
-       56.1 ps at TT and 55.5 ps at FF, so it passes at every corner (F2
-       had ten pins over 60 ps at TT)
+     - ``scripts/clock_tree.tcl`` (``make clock-tree``) on the final layout
+       in both modes at SS, TT and FF, run by ``make signoff``. In run F4 the
+       worst clock-path slew was 61.7 ps at SS, 56.1 ps at TT and 55.5 ps at
+       FF, with no pin over the limit (F2 had ten pins over 60 ps at TT)
    * - R7
      - The walker, both mask tables and the port registers within 25 um of
        the inner corner reach 60 to 70% local density.
      - serious
      - The mask tables move to the southeast quarter beside the network and
        are read through prefetch registers.
-     - placed density around the inner corner in the first placement record
+     - ``scripts/corner_density.tcl`` (``make corner-density``) on the
+       placed database, 41.1% in runs P1 and P2
    * - R8
      - Layer 2's seventeen-operand sum and the input broadcast to 128 gate
        loads do not fit one cycle at SS.
@@ -87,36 +93,41 @@ top-level testbench are named by their plusargs.
      - Layer 2's tree is two stages, each MAC has a multiply stage and an
        accumulate stage, and the input byte is registered beside each group of
        four MACs.
-     - placed timing at SS with the network's worst paths in the first
-       placement record
+     - the worst paths to the network's registers at SS on the placed
+       database of runs P1 (+64.2 ps) and P2 (+65.4 ps), and setup at SS in
+       the sign-off run of ``make signoff``
    * - R9
      - The decide stage needs about 20 cycles a node because of the layer gap
        and the bias and shift words.
      - minor
      - Nodes are taken grouped by class, with the class's biases and shifts in
        registers.
-     - ``FIGURE ctu_cycles`` of ``test=workload``
+     - ``FIGURE ctu_cycles`` of ``+test=workload`` (at most 2,048)
    * - R10
      - A class that allows {QT, BH, BV} got NS when no output was above zero.
      - minor
      - Fall back to the allowed mask, and to NS only if it is empty.
-     - ``test=classes``
+     - ``+test=classes`` (fallback to ALLOWED and to NS)
    * - R11
      - ``smp_qp[5:0]`` cannot carry a QP of -6.
      - minor
      - ``smp_qp[6:0]`` in two's complement with a signed band threshold.
-     - ``test=classes`` at QP -12 and 63 with a negative threshold
+     - ``+test=classes`` at QP -12 and 63 against a negative QP_THRESHOLD
    * - R12
      - Three children of 0x6000_0000 under a QT-only 64x64 node saturate the
        partial cost and the fourth child was pruned.
      - minor
      - A bound of all ones never prunes, and QT is then chosen.
-     - ``test=prune``
+     - ``+test=prune`` (all-ones bounds with a saturated partial cost) and
+       the model self-check ``test_all_ones_bound_never_prunes``
    * - R13
      - Notch pins spread 40 um along each edge put the loop across 80 um.
      - minor
      - Both pin groups within about 20 um of the corner, on two layers each.
-     - floorplan check in CI and the loop path report
+     - ``scripts/check_floorplan.py`` (notch pins within 20 um of the
+       corner), run by ``make check-floorplan`` in ``make ci`` and by
+       ``make check-floorplan-final`` in ``make signoff``, and the loop path
+       of ``scripts/loop_path.tcl`` (``make loop-path``)
    * - S1
      - A 64x64 node has bound 1,000; its first 32x32 child has bound 300 and
        children of 100, 100, 50 and 900. The child is pruned with final cost
@@ -126,8 +137,9 @@ top-level testbench are named by their plusargs.
      - A pruned node passes its bound upward. Each level also precomputes its
        budget for the case that the level below is pruned, and selects on the
        lower levels' prune outcomes in the same cycle.
-     - model self-check of the worked example; ``test=prune``; the loop path
-       report includes the selection
+     - the model self-check ``test_worked_example``, ``+test=prune``, and the
+       loop path of ``scripts/loop_path.tcl`` (``make loop-path``), which
+       includes the selection
    * - S2
      - The asynchronously cleared synchronizer output also drove synchronous
        resets and clock-gate enables. A weight write due at edge n with the
@@ -137,8 +149,9 @@ top-level testbench are named by their plusargs.
      - The asynchronously cleared output only gates ports. Two more flops give
        the synchronous reset for all other logic, and ports stay gated until it
        ends.
-     - ``test=reset_transfer`` with a weight write in every cycle around the
-       assertion; the crossings check of the reset scheme is not run yet
+     - ``+test=reset_transfer`` (each reset asserted in every core_clk cycle
+       of a weight write), and the crossings check of ``make signoff`` on both
+       reset synchronizers, which checks their structure only
    * - S3
      - A cfg reset while a weight write waits on a core reset cleared or
        changed address and data while the core still saw the request, so the
@@ -147,6 +160,6 @@ top-level testbench are named by their plusargs.
      - Address, direction and write data are held in front-end registers
        without reset, loaded only when a new request starts with request and
        synchronized done both low.
-     - ``test=reset_transfer`` (both resets in every cycle of a weight
-       write) and ``test=reset_wait`` (cfg resets at 55 timings against a
-       write that waits on a core reset of 120 to 400 cycles)
+     - ``+test=reset_transfer`` (both resets in every core_clk cycle of a
+       weight write) and ``+test=reset_wait`` (cfg resets at 55 positions
+       against a write that waits on a core reset of 120 to 400 cycles)

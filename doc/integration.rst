@@ -13,10 +13,10 @@ Outline and notch
 -----------------
 
 The die is a square of side 220.32 um without its northeast quarter
-(Calvia-PPU specification, section Floorplan). The abstract gives the square
-as its SIZE and obstructs only the L, as the same two rectangles on every
-layer that carries a shape of the block (M1 to M9 and the threshold-voltage
-implants):
+(Calvia-PPU specification, Floorplan). The abstract of run F4 gives the
+square as its SIZE and obstructs only the L, as the same two rectangles on
+every layer that carries a shape of the block (M1 to M9 and the
+threshold-voltage implants):
 
 .. list-table::
    :header-rows: 1
@@ -43,16 +43,18 @@ kit's technology LEF has its OVERLAP layer commented out, so with the stock
 files the top's placers keep every cell out of the notch. A top that places
 cells there needs a run-time copy of the technology LEF with the OVERLAP
 layer restored, and the two rectangles above on OVERLAP in a run-time copy
-of the abstract. In a test top with both, detailed_placement left a buffer
-inside the notch. With the stock files it moved the buffer to the notch's
-edge.
+of the abstract. In a test top with both, built on the abstract of an
+earlier placed database (2026-12-25, before the outline was frozen),
+detailed_placement left a buffer inside the notch. With the stock files it
+moved the buffer to the notch's edge.
 
 Pins
 ----
 
 Every signal pin is 0.4 um deep at the die edge and as wide as its layer's
 minimum width. The pins of a group alternate between two layers. Signals
-inside the block use M1 to M7.
+inside the block use M1 to M7. The table is read from the abstract of run
+F4.
 
 .. list-table::
    :header-rows: 1
@@ -102,30 +104,75 @@ make_tracks.tcl lays them out, so place_macro puts a copy on the top's track
 grid. Copies must be unmirrored (R0). With the kit's track offsets a
 mirrored copy can't have its M5 and M7 pins on track at the same time, nor
 its M4 and M6 pins. In a test top, place_macro placed the abstract of the
-placed database of 2026-12-25 at (23.04, 17.28) um in R0 and stopped with
-MPL-0005 in MY.
+placed database of 2026-12-25 (before the outline was frozen) at
+(23.04, 17.28) um in R0 and stopped with MPL-0005 in MY.
 
 Supplies
 --------
 
-VDD and VSS leave the block as its M9 straps, which are its supply pins.
-They are 1.6 um wide, 10.8 um apart for each net, and the two nets alternate
-5.4 um apart (the first VSS strap at x = 4.03 um, the first VDD strap at
-x = 9.43 um). The straps over the west half run from y = 2.15 um to
-218.17 um, and those over the southeast quarter up to y = 109.16 um. The
-block's own grid is in the specification (section Power grid).
+VDD and VSS leave the block as its M9 straps, which are its supply pins,
+20 for each net in the abstract of run F4. They are 1.6 um wide, 10.8 um
+apart for each net, and the two nets alternate 5.4 um apart (the first VSS
+strap at x = 4.03 um, the first VDD strap at x = 9.43 um). The straps over
+the west half run from y = 2.15 um to 218.17 um, and those over the
+southeast quarter up to y = 109.16 um. The block's own grid is in the
+specification (Calvia-PPU specification, Power grid).
 
 The abstract obstructs M9 over the L, so the top joins the straps from Pad.
 A macro grid over each copy with Pad straps across it and add_pdn_connect
-between M9 and Pad does that. In a test top, Pad straps 2 um wide at a
-10.8 um pitch got 620 vias onto the block's straps.
+between M9 and Pad does that. In a test top on an abstract from before the
+outline was frozen, Pad straps 2 um wide at a 10.8 um pitch got 620 vias
+onto the block's straps.
 
-Clocks
-------
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The sign-off run of F4 takes the power from the final netlist with its
+extracted parasitics at TT in the functional mode, on the activity of the
+testbench run ``+test=workload`` over its whole length (59.3 us, six CTUs
+with samples always valid and prompt costs, ``core_clk`` at 1.0 GHz and
+``cfg_clk`` at 200 MHz). Each of the seven SRAMs is taken as active, with
+3 mW added to what its Liberty model gives. Glitches are not counted,
+because the activity comes from a simulation without cell delays. The IR
+drop is the static drop at that power, with each net fed at its 20 M9 pins
+as an ideal supply, so the drop in the top's own grid comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power, whole block (estimate)
+     - 47.5 mW
+     - F4
+   * - the seven SRAMs (estimate)
+     - 40.8 mW, of which 19.8 mW from the SRAM's Liberty model and
+       21.0 mW as 3 mW for each
+     - F4
+   * - standard cells
+     - 6.7 mW, of which 3.1 mW in the clock network
+     - F4
+   * - static IR drop on VDD (estimate)
+     - 0.39% of 0.70 V (2.75 mV)
+     - F4
+   * - static IR drop on VSS (estimate)
+     - 0.47% of 0.70 V (3.29 mV)
+     - F4
+
+The SRAM has a typical-only Liberty model, and the 3 mW for each SRAM is
+an assumption, so the power and both drops are estimates. The block's limit
+on the drop is 3%. On both rails the worst point is the last clock buffer in
+front of SRAM ``u_s0b`` at the north edge, at (60.9, 217.9) um. The Liberty
+timing models carry no power.
+
+Clocks and resets
+-----------------
 
 ``core_clk`` (1.000 ns) and ``cfg_clk`` (5.000 ns) are asynchronous, and
-each has its own tree inside the block. The Liberty model counts the tree
-into every arc: setup and hold are referred to the clock pin, and
+each has its own tree inside the block (Calvia-PPU specification, Clock
+tree). In the shift mode both run at 10.000 ns. The Liberty model counts the
+tree into every arc. Setup and hold are referred to the clock pin, and
 clock-to-output includes the latency. Each clock pin also carries
 ``min_clock_tree_path`` and ``max_clock_tree_path``, the earliest and latest
 arrival at the block's clock sinks. The port budgets below count from the
@@ -133,10 +180,11 @@ mean arrival at the block's registers, so the top delivers each clock to the
 block's pin about that much ahead of the clock of its own registers next to
 the block.
 
-The figures below come from the views of run F4 (routed, extracted): the
-mean arrival at the registers from scripts/clock_tree.tcl, and the tree
-path from the Liberty models' ``min_clock_tree_path`` and
-``max_clock_tree_path``, which count the SRAM clock pins too.
+The figures below come from run F4 (routed, extracted). The mean arrival at
+the registers is counted from the clock pin, as each timing model's session
+prints it. The tree path is the rising edge of the models'
+``min_clock_tree_path`` and ``max_clock_tree_path``, which count the SRAM
+clock pins too.
 
 .. list-table::
    :header-rows: 1
@@ -147,36 +195,65 @@ path from the Liberty models' ``min_clock_tree_path`` and
      - tree path, min to max (ps)
    * - ``core_clk``
      - SS
-     - 362
+     - 353
      - 260 to 410
    * - ``core_clk``
      - TT
-     - 271
+     - 265
      - 197 to 310
    * - ``core_clk``
      - FF
-     - 220
+     - 216
      - 162 to 256
    * - ``cfg_clk``
      - SS
-     - 125
+     - 116
      - 111 to 121
    * - ``cfg_clk``
      - TT
-     - 94
+     - 88
      - 83 to 93
    * - ``cfg_clk``
      - FF
-     - 77
+     - 73
      - 67 to 77
+
+The block's own clock check (``scripts/clock_tree.tcl``) reads 4 to 9 ps
+more for the mean, because it keeps the BUFx2 driver that the block's
+constraints put on each clock port (362.5 ps for ``core_clk`` at SS in F4).
+The earliest sinks of ``core_clk`` are SRAM clock pins, so its minimum tree
+path partly rests on the SRAM's typical-only model.
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer of their own domain inside the block, so the top may release
+them at any time relative to the clocks (Calvia-PPU specification, Resets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - outputs held low
+   * - ``core_rst_n``
+     - 16 core_clk cycles
+     - ``smp_ready``, ``cost_ready``, ``dec_valid``
+   * - ``cfg_rst_n``
+     - 4 cfg_clk cycles
+     - ``reg_ack``
+
+Both clocks must run while a reset is asserted. The outputs in the table are
+low from the assertion until the domain's synchronous reset has ended. In
+scan mode the reset pins act directly, past their synchronizers. The timing
+model gives each reset pin a setup arc to its own clock, from the block's
+bound of one period of its domain, and no hold arc.
 
 Port budgets
 ------------
 
 The block was closed against fixed shares of each cycle, counted from the
-mean clock arrival at its registers (Calvia-PPU specification, section
-Clocks and timing budgets). The top must deliver its inputs and take its
-outputs within the outside share:
+mean clock arrival at its registers (Calvia-PPU specification, Clocks and
+timing budgets). The top must deliver its inputs and take its outputs within
+the outside share:
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +274,14 @@ outputs within the outside share:
      - cfg_clk
      - 2,250 ps
      - 2,750 ps
+   * - ``scan_in``, ``scan_out``, functional mode, chains 0 to 14
+     - core_clk
+     - 500 ps
+     - 500 ps
+   * - ``scan_in[15]``, ``scan_out[15]``, functional mode
+     - cfg_clk
+     - 2,500 ps
+     - 2,500 ps
    * - every port, shift mode
      - both
      - 5,000 ps
@@ -212,64 +297,145 @@ Scan
 
 There are sixteen chains from ``scan_in[i]`` to ``scan_out[i]``. Chain 15
 holds the cfg_clk flops and the others the core_clk flops. The scan flops
-have only an inverted output, so a chain inverts at every flop. In
-functional mode the top holds ``scan_en`` and ``scan_mode`` low. In the
-shift mode both clocks run at 10 ns with both pins high, and every port has
-5 ns each way. ``scan_mode`` also routes both reset pins past their
-synchronizers.
+have only an inverted output, so a chain inverts at every flop, and a chain
+with an odd number of flops inverts from its input to its output. In
+functional mode the top holds ``scan_en`` and ``scan_mode`` low, and in the
+shift mode it holds both high. ``scan_mode`` also routes both reset pins
+past their synchronizers.
 
-The timing model is written with ``scan_en`` free, as in the block's flow, so
-that it has the arcs of both modes. ``scan_en`` and ``scan_in`` get setup
-and hold to their clocks and ``scan_out`` a clock-to-output arc, as the views
-of the clock tree database of 03:20 show. ``scan_mode`` is held low in the
-model and has no arc.
-
-Views
------
-
-``make views`` writes every view to ``build/calvia_ppu/views/`` from
-``6_final.odb``. The abstract and the three Liberty files are committed under
-``views/``, so that the top can be built without the block's flow, and
-sign-off checks that they equal the ones just built.
+The chains of run F4 are listed below from its chain report. In F4,
+``make scan-shift`` shifted through every chain of the final netlist with
+these lengths and polarities.
 
 .. list-table::
    :header-rows: 1
 
-   * - file
-     - contents
-     - written by
+   * - chains
+     - clock
+     - flops in each chain
+     - input to output
+   * - 0 to 9
+     - core_clk
+     - 562
+     - not inverted
+   * - 10 to 14
+     - core_clk
+     - 561
+     - inverted
+   * - 15
+     - cfg_clk
+     - 83
+     - inverted
+
+The 16 chains hold 8,508 flops.
+
+The timing model is written with ``scan_en`` free, as in the block's flow, so
+that it has the arcs of both modes. In the models of run F4, ``scan_en``
+and ``scan_in`` have setup and hold to their clocks and ``scan_out`` a
+clock-to-output arc. ``scan_mode`` is held low in the model and has no arc.
+
+Views
+-----
+
+Every view is built from the final database (``6_final.odb``), and ``make
+signoff`` builds them all before its sign-off run. The views now committed
+come from run F4, and so do the built views that the figures in this note
+were read from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - make target
+     - corner or mode
+     - run
      - committed
-   * - ``calvia_ppu.lef``
-     - abstract
-     - ``flow/views_abstract.tcl``
+   * - layout
+     - ``6_final.gds``
+     - ``make gds``
+     -
+     - F4
+     - no
+   * - abstract, notch free
+     - ``calvia_ppu.lef``
+     - ``make views``
+     -
+     - F4
      - ``views/calvia_ppu.lef``
-   * - ``calvia_ppu_ss.lib``, ``calvia_ppu_tt.lib``, ``calvia_ppu_ff.lib``
-     - timing model, one corner each
-     - ``flow/views_timing.tcl``
-     - ``views/``
-   * - ``calvia_ppu.v``
-     - netlist without taps, fill and decap
-     - ``flow/views_extract.tcl``
+   * - timing model
+     - ``calvia_ppu_ss.lib``
+     - ``make views``
+     - SS, func with ``scan_en`` free
+     - F4
+     - ``views/calvia_ppu_ss.lib``
+   * - timing model
+     - ``calvia_ppu_tt.lib``
+     - ``make views``
+     - TT, func with ``scan_en`` free
+     - F4
+     - ``views/calvia_ppu_tt.lib``
+   * - timing model
+     - ``calvia_ppu_ff.lib``
+     - ``make views``
+     - FF, func with ``scan_en`` free
+     - F4
+     - ``views/calvia_ppu_ff.lib``
+   * - netlist without taps, fill and decap
+     - ``calvia_ppu.v``
+     - ``make views``
+     -
+     - F4
      - no
-   * - ``calvia_ppu_ss.spef``, ``calvia_ppu_tt.spef``, ``calvia_ppu_ff.spef``
-     - extracted parasitics
-     - ``flow/views_extract.tcl``
+   * - extracted parasitics
+     - ``calvia_ppu_ss.spef``, ``calvia_ppu_tt.spef``, ``calvia_ppu_ff.spef``
+     - ``make views``
+     - SS, TT and FF
+     - F4
      - no
-   * - ``calvia_ppu_func.sdc``, ``calvia_ppu_shift.sdc``
-     - the mode's constraints as OpenSTA holds them on the final database
-     - ``flow/views_extract.tcl`` with ``MODE``
+   * - constraints
+     - ``calvia_ppu_func.sdc``
+     - ``make views``
+     - func
+     - F4
      - no
-   * - ``6_final.gds`` (in ``build/calvia_ppu/``)
-     - layout
-     - the final stage
+   * - constraints
+     - ``calvia_ppu_shift.sdc``
+     - ``make views``
+     - shift
+     - F4
      - no
+
+``make gds`` writes ``build/calvia_ppu/6_final.gds``. It streams the final
+DEF through KLayout with the kit's cell layouts. The kit has no layout for
+the SRAM, so the seven ``fakeram_256x128`` instances are empty cells in the
+GDS.
+
+``make views`` writes the other views to ``build/calvia_ppu/views/`` in
+these OpenROAD sessions:
+
+- ``flow/views_abstract.tcl`` writes the abstract.
+- ``flow/views_extract.tcl`` extracts the parasitics and then writes the
+  netlist.
+- ``flow/views_extract.tcl`` with ``MODE`` set to ``func`` or ``shift``
+  reads the SPEF and that mode's constraints, and writes the constraints
+  back as OpenSTA holds them. Each mode has a session of its own, because
+  OpenSTA holds one mode at a time.
+- ``flow/views_timing.tcl`` with ``CORNERS`` set to ``slow``, ``typical``
+  or ``fast`` writes that corner's timing model from its SPEF.
+
+The constraints and the timing models wait for the extraction, since both
+read its SPEF. The abstract and the three timing models are committed under
+``views/``, so that the top can be built without the block's flow, and the
+sign-off run fails when they differ from the ones just built.
 
 The netlist leaves out the cells without a signal pin, since it serves flat
 timing and gate-level simulation of the top. The SDC files name the
 registers whose clock pins carry the mean arrival, so they hold only for
-this netlist. Each is written in a session of its own after the extraction,
-because OpenSTA holds one mode at a time and the mean arrival is measured on
-the extracted parasitics.
+this netlist. They keep the block's derates, uncertainty, input drivers and
+loads, with a 10% derate on the SRAM. Flat timing of the top through the
+SRAM pins therefore rests on the SRAM's typical-only model and is an
+estimate.
 
 The abstract's script stops when a pin shape leaves the L. The timing
 model's script stops when ``CORNERS`` names more than one corner, and when a
@@ -285,17 +451,17 @@ corner's clock-to-output, which would hide hold misses at the top.
 
 The model is written from the functional constraints without the input
 drivers. write_timing_model would otherwise count the driver of the clock
-port into every arc, and the top counts its own driver again. On the
-earlier clock tree database (``cts.odb`` of 2026-12-25, 01:41, SS, estimated
-wire parasitics) the driver added 66 ps to the mean arrival of ``core_clk``,
-69 ps to every core_clk clock-to-output arc and 37 ps to every cfg_clk one.
+port into every arc, and the top counts its own driver again. Read on the
+final database and SPEF of run F4 at SS, the BUFx2 driver of the
+constraints adds 9.3 ps to the mean arrival of ``core_clk`` and about 10 ps
+to the latest arrival at every output of both clocks.
 
 The model holds no derate and no clock uncertainty. OpenSTA sets the block's
 derates aside while it writes the model, and its margins leave out the
-uncertainty (a model written with both removed was identical). The top
-applies its own to the model's arcs. The SRAM derate of the block's
-constraints does not matter here, since no port path passes through an
-SRAM.
+uncertainty (on the final database of run F4 at FF, a model written with
+both removed was identical). The top applies its own to the model's arcs.
+No port path passes through an SRAM, so the model's arcs do not rest on the
+SRAM's typical-only model.
 
 Each clock-to-output arc gives the latest arrival at that output at its
 corner, and there is no early value. A hold check at the top on a path from
@@ -304,8 +470,10 @@ and latest arrival at that output. The data outputs come straight from
 registers. The ready, valid and acknowledge outputs are also gated by their
 domain's reset synchronizer, and its path to the pins is the longer one, so
 their latest arrival comes from the synchronizer and the earliest from the
-port register. The top should add the spread to its hold margin on those
-pins. On the clock tree database of 03:20 at FF:
+port register. The top should add the spread to its hold margin at each
+output, above all on those pins. The spreads below were read on the final
+database and SPEF of run F4 at FF, with the model's constraints and no
+derate, for each output and each edge:
 
 .. list-table::
    :header-rows: 1
@@ -313,19 +481,19 @@ pins. On the clock tree database of 03:20 at FF:
    * - outputs
      - latest minus earliest arrival (ps)
    * - ``cost_ready``
-     - 202
-   * - ``smp_ready``
-     - 126
+     - 175
    * - ``dec_valid``
-     - 121
+     - 131
+   * - ``smp_ready``
+     - 78
    * - ``reg_ack``
-     - 29
+     - 22
    * - ``scan_out``
-     - 10 to 26
+     - 5 to 15
    * - ``dec_data``, ``dec_kind``, ``dec_mask``, ``dec_node``
-     - 12 to 14
+     - 9 to 11
    * - ``reg_rdata``
-     - 8 to 9
+     - 6 to 7
 
 Corners
 -------

@@ -358,6 +358,55 @@ next cycle every open level subtracts the cost from a precomputed threshold,
 selects its new budget on the prune outcomes of the levels below it, and the
 next issue and its budget are loaded into the decision register.
 
+Only a few back-to-back costs can each change the issue that follows them.
+A cost *changes the issue that follows* when that issue is the first to
+reflect the cost, reflects no later cost, and would have another node or
+budget without it. Say the RDO engine takes each issue at the edge after it
+is loaded and returns its cost at the edge after that. The walker loads an
+issue at every edge, so the first issue to reflect a cost is the third one
+after the costed node. A cost can change that issue only if the costed node
+is its parent, whose bound then arrives, or if the cost completes an earlier
+sibling's subtree, which raises the parent's partial cost. Both need the two
+issues in between to be leaf siblings of the issue that follows, which holds
+for at most two costs in a row (a 32x32 node and its first 16x16 child). A
+cost that prunes also changes the issue after the pruned subtree, but the
+issues already loaded inside that subtree come back as dropped costs, which
+change nothing. At most three costs in a row can therefore change the issue
+that follows them.
+
+As an example, a 32x32 node N is loaded at edge ``e``, its 16x16 children C0
+to C3 at ``e + 1`` to ``e + 4``, and the node after N's subtree at
+``e + 5``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cost taken at
+     - cost of
+     - first issue to reflect it
+     - change
+   * - ``e + 2``
+     - N
+     - C2, loaded at ``e + 3``
+     - C2 is bounded by N's cost
+   * - ``e + 3``
+     - C0
+     - C3, loaded at ``e + 4``
+     - C3's budget is lower by C0's cost
+   * - ``e + 4``
+     - C1, which prunes N
+     - the node after N's subtree, loaded at ``e + 5``
+     - its budget
+   * - ``e + 5``, ``e + 6``
+     - C2, C3
+     - none
+     - dropped, no change
+
+With four issues outstanding, as when the engine answers a cycle later, the
+first issue to reflect a cost is the fourth after the costed node, and at
+most two costs in a row change it. The testbench's cost_loop case gives all
+three patterns.
+
 Register port and configuration
 -------------------------------
 
@@ -407,9 +456,10 @@ Both clocks must run while a reset is asserted. A register access that the
 core has already answered stays answered with its data through a core reset.
 One that the core has not yet performed is performed once the core reset ends,
 and done never rises during the core reset. A cfg reset drops the request
-level. The access is then performed once, if the core had already seen the
-request, or not at all, and a new request starts only once the core's done has
-fallen.
+level. The access is then performed once, if the core had already started
+it, or not at all, and a new request starts only once the core's done has
+fallen. For a weight write the interface description gives the exact window
+(Colliding requests, Weight write cut by a cfg reset).
 
 The configuration registers take their reset values with the core reset, so
 the block comes out of reset disabled. The weights in W are kept.
@@ -431,6 +481,15 @@ cfg_clk flops. No chain ends on a synchronizer's first stage.
 
 Floorplan
 ---------
+
+The first synthesis at ``LANES = 8`` (run S1) gave 67,953 cells with 8,508
+flops and 8,469 um2 of standard cells, 36% above the estimate of about
+50,000 cells. The largest parts are the decision network (about 18,800
+cells in its own synthesis), the aggregation stage (12,600) and the feature
+lanes (10,800). Four lanes would bring the count to about 64,000, but a CTU
+would then take 4,096 cycles against the limit of 2,048, so ``LANES`` stays
+at 8. Run F5's final database holds 68,747 standard
+cells (9,346 um2) without taps, fill and decap.
 
 The outline is a square of side ``S`` that has lost its northeast quarter to
 the RDO engine. The die is the L polygon itself, and the notch also carries a
@@ -503,6 +562,14 @@ only, 30 ps of setup and 10 ps of hold uncertainty, and an 80 ps limit on
 clock-path slew. The clock tree is built to meet that limit at SS, which
 keeps it under the 60 ps sign-off limit at TT.
 
+Every net is limited to 32 loads (``set_max_fanout`` in the constraints of
+both modes). In F4, which had no limit, two buffered address-decode nets of
+the register bank reached the router with 87 and 77 loads. Their wires and
+pin loads took 72 and 63 ps at SS, about 0.8 ps a load, and the held-address
+read path lost 22 ps from global to detailed routing. At that rate 32 loads
+take about 26 ps, under 3% of the core period. The clock tree's nets have
+16 sinks at most, so the limit binds only data nets.
+
 Port budgets count from the mean clock arrival at the registers:
 
 .. list-table::
@@ -569,6 +636,13 @@ the skew at the registers from 103 to 78 ps. On F2's global route the
 copies' own inputs then read up to 83.7 ps at SS, and placed a third of the
 way 72.7 ps.
 
+Every other clock net with ten or more buffer loads is split in the same
+way. That covers a gated tree whose root drives its lowest buffers directly,
+as the squarer's did in scratch run Q1 (16 buffers over 72 um, 94.4 ps at SS
+at global route). A clock gate's output takes one copy at most, placed
+beside the root buffer, because an ICGx1 that drove three spread-out BUFx12
+inputs reached 85.6 ps there (Q3).
+
 The seven SRAM clock pins are taken off ``core_clk`` while the tree is
 built, because the builder would otherwise put them on a tree of their own,
 balanced to their insertion delay rather than the registers'. Each SRAM is
@@ -585,12 +659,24 @@ read again with the tree built, so that the port budgets count from the
 built tree's mean arrival, and timing is repaired at SS and FF.
 
 About 6,900 of the 8,427 ``core_clk`` registers sit behind the 85 clock
-gates, whose branches the builder balances only coarsely against the free
-ones, so skew at the registers is about 90 ps at SS (88.3 ps in run F4).
+gates. The builder balances the gated trees with whole delay buffers of 25
+to 30 ps and in F4 left the gates of the feature lanes' reduce stage and of
+the network three to four stages ahead of the squarer's, so the skew at the
+registers was 88.3 ps at SS. Wire was 10% of every arrival. After the tree
+is built, each gate whose registers arrive on average at least half a stage
+(27 ps at SS) before the mean of all registers gets a BUFx12 in front of its
+clock pin for each such stage. The late side is left alone, because the
+worst setup path ends at the decision buffer, one of the latest groups.
+On run F5's routed layout the skew at the registers is 76.5 ps at SS
+(349.5 to 426.1 ps), 59.6 ps at TT and 51.8 ps at FF.
+
 The project's check ``scripts/clock_tree.tcl`` reads insertion delay, skew
 and the slew at every clock-tree pin in both modes at SS, TT and FF, against
-80 ps at SS and FF and 60 ps at TT. On F4's routed layout the worst pins
-read 61.7, 56.1 and 55.5 ps.
+80 ps at SS and FF and 60 ps at TT. On F5's routed layout the worst pins read 70.3, 62.1
+and 60.9 ps. The two pins over 60 ps at TT are inputs of copies of a
+level-3 buffer of the register tree. Their level-2 net has ten loads over
+27 x 40 um and is not split, because the nets to split are chosen before the
+level-3 copies are added.
 
 Timing closure
 ~~~~~~~~~~~~~~
@@ -605,9 +691,11 @@ repairs setup below zero and hold below 5 ps, since the flow's extraction
 read hold 2.4 ps better than sign-off in F2. It moves only new and resized
 cells and routes their nets again. The tree builder's double-spacing rule
 comes off the root clock nets first, because a router session that starts
-from routed wires checks the supply rails against it. In F4 the ECO resized
-two cells and added four hold buffers, and sign-off read +6.2 ps of setup
-and +4.0 ps of hold.
+from routed wires checks the supply rails against it. In F4, without a
+fanout limit, the routed extraction missed setup by 6.7 ps and the ECO
+resized two cells. In F5 it met setup at SS (+5.9 ps) before the ECO, which
+added ten hold buffers, and sign-off read +5.9 ps of setup and +5.1 ps of
+hold.
 
 Power grid
 ----------
@@ -617,4 +705,4 @@ pitch, short M7 stubs where the M6 and M8 straps of a net cross, and a mesh
 on M8 (5.4 um pitch) and M9 (10.8 um pitch), 1.6 um wide, with the block's
 supply pins on M9. Each SRAM gets M5 straps over its M4 supply pins.
 Signals use M1 to M7 only. The static drop with every SRAM at 3 mW is
-0.47% per rail (3.3 mV) on F4's routed layout, against 3%.
+0.52% at worst (3.7 mV) on run F5's routed layout, against 3%.

@@ -141,8 +141,72 @@ the fix.
      -
      - 0 router violations; no judged DRC marker
      - 9,662
+   * - Q1
+     - ``6ac5bd8`` (frozen)
+     - global route, fanout limit (from F4's scan database)
+     - +7.3
+     - 0
+     - +9.5
+     - no congestion report written
+     - not run
+     - 9,494
+   * - Q2
+     - ``6ac5bd8`` (frozen)
+     - global route, and early clock gates
+     - +7.5
+     - 0
+     - +9.5
+     - no congestion report written
+     - not run
+     - 9,491
+   * - Q3
+     - ``6ac5bd8`` (frozen)
+     - global route, and nets of ten clock buffers split
+     - +7.3
+     - 0
+     - +9.5
+     - no congestion report written
+     - not run
+     - 9,489
+   * - Q4
+     - ``6ac5bd8`` (frozen)
+     - global route, and one copy at a clock gate's output
+     - +7.7
+     - 0
+     - +8.4
+     - no congestion report written
+     - not run
+     - 9,490
+   * - F5
+     - ``6ac5bd8`` (frozen)
+     - clock tree (make signoff of ``62f7d3f``)
+     - +10.0
+     - 0
+     - +5.0
+     - 
+     - not run
+     - 9,432
+   * - F5
+     - ``6ac5bd8`` (frozen)
+     - global route
+     - +7.7
+     - 0
+     - +8.4
+     - no congestion report written
+     - 18,686 after the first detailed-route pass
+     - 9,490
+   * - F5
+     - ``6ac5bd8`` (frozen)
+     - routed, ECO, sign-off
+     - +5.9
+     - 0
+     - +5.1
+     - 
+     - 0 router violations; no judged DRC marker
+     - 9,346 (final)
 
-Records: `timing ECO on the routed layout <2026-12-25-timing-eco.rst>`_ (L, F4),
+Records: `closure on a clean run of the tip <2026-12-25-closure.rst>`_
+(Q1 to Q4, F5), `timing ECO on the routed layout <2026-12-25-timing-eco.rst>`_ (L, F4),
 `frozen outline, full route and timing ECO <2026-12-25-frozen-outline.rst>`_ (F2),
 `first full pass <2026-12-25-first-full-pass.rst>`_ (F1),
 `first synthesis and placement <2026-12-24-first-placement.rst>`_

@@ -11,22 +11,23 @@ at 1.0 GHz.
 
 ![final layout](runs/final.png)
 
-The picture is the final database of run F4 (runs/README.rst), without
+The picture is the final database of run F5 (runs/README.rst), without
 filler and decap: the SRAMs in grey, cells by threshold voltage (LVT blue,
 RVT green, SLVT red), the notch in the northeast, pins in magenta.
 
-**Status: SIGNOFF PASS, from a `make signoff` that reused the build of a
-clean one.** The RTL is frozen (see below). Run F4, one
-`make signoff` from a clean clone of commit `d3c1eaf`, took the design on
-the frozen outline through every stage, the timing ECO on the routed
-layout included, to GDS and the hand-off views, and ran every check in both
-modes at SS, TT and FF. Every project check passed. Its sign-off run failed
-only on pending rows for the misses that F4 closed and on the committed
-views, which were F2's. Commit `328b836` commits F4's views and removes the
-rows, and changes no stage input. `make signoff` of that commit in the same
-clone found every stage up to date, ran the project checks and the sign-off
-run again, and ended SIGNOFF PASS with every project check passing. Nothing is
-pending.
+**Status: not signed off on a clean run yet.** The RTL is frozen (see
+below). Run F5, one `make signoff` from a clean clone of commit `62f7d3f`
+with an empty build folder, took the design on the frozen outline through
+every stage, the timing ECO included, to GDS and the hand-off views in
+3 h 37 min, and ran every check in both modes at SS, TT and FF. Its
+sign-off run failed only on the committed views, which were F4's and
+differ from F5's because the flow changed (`rebuilt`). Every other check of
+the sign-off run passed (`SIGNOFF FAIL calvia_ppu (not signed off): 28
+passed; failed: rebuilt`). Of the project's own checks, the
+clock-tree check failed at TT on two pins (62.1 ps against 60 ps, listed
+in signoff/pending with its cause), and every other one passed. The next
+commit carries F5's Liberty views. No `make signoff` of a commit with those
+views has run yet.
 
 ## RTL freeze
 
@@ -40,26 +41,28 @@ grid (bounding box 48,541 um2), from run F2 on.
 
 ## Targets and measured results
 
-Figures come from run F4 on the frozen RTL (runs/2026-12-25-timing-eco.rst).
-They are the sign-off run's (build/signoff/calvia_ppu, recorded in
-runs/signoff.csv) or, where named, the project's own checks on the final
-database with its extracted SPEF.
+Figures come from run F5 on the frozen RTL (runs/2026-12-25-closure.rst),
+`make signoff` of commit `62f7d3f`. They are the sign-off run's
+(build/signoff/calvia_ppu, recorded in runs/signoff.csv) or, where named,
+the project's own checks on the final database with its extracted SPEF.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 ps | +6.2 ps | signoff slack |
-| hold at FF, 10 ps uncertainty | >= 0 ps | +4.0 ps | signoff slack |
-| sibling-cost loop slack at SS | >= 0 ps | +7.9 ps | scripts/loop_path.tcl |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 ps | +5.9 ps | signoff slack |
+| hold at FF, 10 ps uncertainty | >= 0 ps | +5.1 ps | signoff slack |
+| sibling-cost loop slack at SS | >= 0 ps | +8.3 ps (cost register to `dec_beat[21]`) | scripts/loop_path.tcl |
 | CTU throughput | <= 2,048 cycles | 2,048 cycles (`FIGURE ctu_cycles`) | bench `+test=workload` |
 | cost at the pins to the issue it shapes | <= 4 cycles | 2 cycles (`FIGURE cost_latency`) | bench `+test=cost_loop` |
-| SLVT share of cells | <= 25% | 7.3% (5,022 of 69,005) | scripts/slvt_share.tcl |
-| cells | about 50,000 (sign-off bar 150,000) | 60,735 without buffers and ties; 69,005 in all | signoff size, scripts/slvt_share.tcl |
-| utilization of the L | 54% at RTL freeze | 53.5% at S = 220.32 um | scripts/utilization.tcl |
-| register clock-pin slew at TT | <= 60 ps | 56.1 ps | signoff clocks |
-| clock-path slew at every tree pin | <= 80 ps at SS and FF, 60 ps at TT | 61.7, 56.1 and 55.5 ps | scripts/clock_tree.tcl |
-| core_clk skew at the registers, SS | | 88.3 ps (insertion 323 to 411 ps) | scripts/clock_tree.tcl |
-| port registers from the mean clock arrival, SS | <= 50 ps | 44.1 ps | signoff clocks |
-| static IR drop, each SRAM at 3 mW | <= 3% per rail | 0.47% (3.3 mV); power 47.5 mW | signoff ir, power |
+| back-to-back costs that each change the next issue | at most 3, as the specification derives | 3 in a row (CTU 3), 2 with four issues outstanding (CTU 4) | bench `+test=cost_loop` |
+| die area, outline fixed at RTL freeze | <= 48,541 um2 | 48,540.9 um2 (S = 220.32 um) | signoff goals |
+| SLVT share of cells | <= 25% | 7.4% (5,120 of 68,747) | scripts/slvt_share.tcl |
+| cells | about 50,000 (sign-off bar 150,000) | 60,735 without buffers and ties; 68,747 in all | signoff size, scripts/slvt_share.tcl |
+| utilization of the L | 54% at RTL freeze | 53.1% at S = 220.32 um | scripts/utilization.tcl |
+| register clock-pin slew at TT | <= 60 ps | 39.3 ps | signoff clocks |
+| clock-path slew at every tree pin | <= 80 ps at SS and FF, 60 ps at TT | 70.3, 62.1 (2 pins over) and 60.9 ps | scripts/clock_tree.tcl |
+| core_clk skew at the registers, SS | | 76.5 ps (insertion 350 to 426 ps; F4 88.3 ps) | scripts/clock_tree.tcl |
+| port registers from the mean clock arrival, SS | <= 50 ps | 35.0 ps | signoff clocks |
+| static IR drop, each SRAM at 3 mW | <= 3% per rail | 0.52% (3.7 mV); power 47.6 mW | signoff ir, power |
 | coverage, lines and branches | >= 90% | 100% and 100% | signoff coverage |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | signoff mutants |
 | scan shift through all 16 chains | no broken or inverted bit | pass, 8,508 flops | scripts/scan_shift.py |
@@ -133,56 +136,67 @@ committed files.
 - Testbench: twelve runs pass on the RTL, with both required figures,
   including `+test=reset_wait` for review finding S3 (cfg resets at 55
   timings against a weight write that waits on a long core reset).
+- A weight write that waits on a core reset and is cut by a cfg reset is
+  dropped when cfg_clk edge 4 after the cfg reset comes before core_clk edge
+  5 after the core release, and performed when cfg_clk edge 3 comes after
+  core_clk edge 7, with either allowed in between (interface description,
+  Weight write cut by a cfg reset), and
+  `+test=reset_wait` checks both sides.
 - Mutants: 26 of 30 in the all draw and 20 of 20 in control logic;
   coverage 100% of lines and branches with two reasoned exclusions
   (signoff/coverage.toml); four-state simulation of the control outputs
   after reset passes (scripts/four_state.sh).
 - Scan: sixteen chains stitched by location after global placement, chains 0
   to 14 on core_clk and 15 on cfg_clk, synchronizer pairs kept in order;
-  the shift simulation passes on F4's final netlist (scripts/scan_shift.py).
+  the shift simulation passes on F5's final netlist (scripts/scan_shift.py).
 - Floorplan on the outline fixed at RTL freeze (S = 220.32 um), pins on
-  routing tracks; the floorplan check passes on F4's placed and final
-  databases and fails on F1's outline.
-- Routing: F4's detailed route converged to no violation in 88.5 minutes on
-  12 threads, and the ECO's route in four passes; sign-off routing, LVS and
+  routing tracks; the floorplan check passes on F5's placed and final
+  databases and fails on F1's outline. The outline stands in the limits as
+  a goal on die area, which F5 meets.
+- Routing: F5's detailed route converged to no violation in 87 minutes on
+  12 threads, and the ECO's route in two passes; sign-off routing, LVS and
   DRC (judged rules, 106 of 529 windows) pass.
-- Timing: the ECO stage repairs hold below 5 ps on the routed extraction
-  and setup below zero, with the root clock nets' spacing rule taken off
-  before its route. F4 signs off at +6.2 ps of setup and +4.0 ps of hold.
-- Clock tree: every clock-tree pin within 80 ps at SS and FF and within
-  60 ps at TT on F4's extracted layout (review finding R6), port registers
-  within 44.1 ps of the mean arrival.
-- Sign-off: every check of `make signoff` of `328b836` on F4's databases
-  passes, apart from those that do not apply (frozen, antenna, levels,
-  faults, record). The kit has no antenna rules.
+- Timing: every net is limited to 32 loads, so the register bank's decode
+  nets no longer reach the router with 87 loads. F5's routed extraction
+  meets setup at SS before the ECO (+7.7 ps at global route, +5.9 ps
+  routed; F4 +8.1 and -6.7 ps), and the ECO only added ten hold buffers.
+  Sign-off reads +5.9 ps of setup and +5.1 ps of hold.
+- Clock tree: clock gates that are a stage or more early get a buffer, and
+  wide clock nets of ten or more buffers are split. F5's skew at SS is
+  76.5 ps (F4 88.3 ps), register clock pins reach 39.3 ps at TT, and port
+  registers lie within 35.0 ps of the mean arrival.
+- Sign-off: in `make signoff` of `62f7d3f` from a clean clone, 28 checks
+  pass and only `rebuilt` fails, because the committed Liberty views were
+  F4's. The kit has no antenna rules. F5's Liberty views are now committed.
 - Hand-off views: LEF abstract with the notch free, Liberty at SS, TT and FF
-  each from a session of its own (F4's, committed under views/), netlist,
-  SPEF and SDC; doc/integration.rst describes them.
+  each from a session of its own (F5's, committed under views/), netlist,
+  SPEF and SDC. The integration notes describe them.
 
 ## Open
 
-- F4's databases come from `make signoff` of `d3c1eaf` from a clean clone.
-  The passing `make signoff` of `328b836` reused them, since no stage input
-  changed. No clean `make signoff` of a later commit has run.
-- Setup lost 14.8 ps from global routing to the routed extraction in F4
-  (2.5 ps in F2), on the register-read path into
-  `u_regbank.rdata_hold[29]` (+15.4 ps at global routing, -6.7 ps routed),
-  which the ECO met by resizing. Most of the loss is in the wires of two
-  buffered address-decode nets of 87 and 77 loads (72 and 63 ps at SS).
-  Splitting them further was not tried.
+- No `make signoff` of a commit that carries F5's views has run. F5's
+  verdict was SIGNOFF FAIL on `rebuilt` alone. The flow repeats exactly at
+  its fixed thread counts (F5's placed and global-route databases are
+  byte-identical to scratch runs Q1 and Q4), so a clean run of the next
+  commit is expected to rebuild the committed views.
+- The clock-tree check fails at TT on two inputs of level-3 buffer copies
+  (62.1 and 61.7 ps against 60 ps; signoff/pending). Their level-2 net has
+  ten loads over 27 x 40 um and is not split, because the tree script picks
+  the nets to split before it adds the level-3 copies.
+- In F5 the cost register of the sibling-cost loop is clocked 69 ps after
+  the decision register (32 ps in F4). The loop still meets timing
+  (+8.3 ps).
 - The DRC deck runs on its sample of 106 of 529 windows, not on the whole
-  die.
+  die. `signoff run --release` has not been run.
 - The four mutants that change no output survive (tb/README.rst).
-- The documents do not say whether a weight write that the core's
-  synchronizer has seen during a core reset must be performed after a cfg
-  reset that follows; `+test=reset_wait` accepts either outcome there.
-- In the cost_loop run at most three back-to-back costs in a row change the
-  very next issue, because issues run ahead of costs (tb/README.rst).
-- CI took 1,471 s (24.5 minutes) on its last landing, above the aim of 20.
-  The function run and the flow run now go side by side. `.ci/run` of
-  commit `13545e2` from a clean clone with an empty HOME, on this machine,
-  took 1,345 s (22.4 minutes). The function run took about 5 minutes, so
-  the flow is now the long pole, and global placement (11.5 minutes) is
-  most of it.
+- CI took 1,540 s (25.7 minutes) on its last landing, above the aim of 20.
+  `make ci` now runs the source checks, the function run and the flow side
+  by side, and the checks after global placement together. `.ci/run` of
+  commit `f1a4d87` from a clean clone with an empty HOME took 1,378 s
+  (23.0 minutes) here, with another OpenROAD run beside it. Global
+  placement was most of it (12.8 minutes, 7.5 of them in one timing-driven
+  repair on one core). With the fanout limit, global placement took
+  7.4 minutes in F5 against 11.5 in F4; CI of this commit has not been
+  timed.
 - The block has one flat level, so no flat timing across a hierarchy is
   needed.
