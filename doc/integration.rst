@@ -339,8 +339,9 @@ Views
 
 Every view is built from the final database (``6_final.odb``), and ``make
 signoff`` builds them all before its sign-off run. The views now committed
-come from run F4, and so do the built views that the figures in this note
-were read from.
+come from run F5. The figures in this note that name run F4 were read from
+F4's build. Its abstract is the same as F5's, and its timing arcs differ
+from F5's.
 
 .. list-table::
    :header-rows: 1
@@ -355,55 +356,55 @@ were read from.
      - ``6_final.gds``
      - ``make gds``
      -
-     - F4
+     - F5
      - no
    * - abstract, notch free
      - ``calvia_ppu.lef``
      - ``make views``
      -
-     - F4
+     - F5
      - ``views/calvia_ppu.lef``
    * - timing model
      - ``calvia_ppu_ss.lib``
      - ``make views``
      - SS, func with ``scan_en`` free
-     - F4
+     - F5
      - ``views/calvia_ppu_ss.lib``
    * - timing model
      - ``calvia_ppu_tt.lib``
      - ``make views``
      - TT, func with ``scan_en`` free
-     - F4
+     - F5
      - ``views/calvia_ppu_tt.lib``
    * - timing model
      - ``calvia_ppu_ff.lib``
      - ``make views``
      - FF, func with ``scan_en`` free
-     - F4
+     - F5
      - ``views/calvia_ppu_ff.lib``
    * - netlist without taps, fill and decap
      - ``calvia_ppu.v``
      - ``make views``
      -
-     - F4
+     - F5
      - no
    * - extracted parasitics
      - ``calvia_ppu_ss.spef``, ``calvia_ppu_tt.spef``, ``calvia_ppu_ff.spef``
      - ``make views``
      - SS, TT and FF
-     - F4
+     - F5
      - no
    * - constraints
      - ``calvia_ppu_func.sdc``
      - ``make views``
      - func
-     - F4
+     - F5
      - no
    * - constraints
      - ``calvia_ppu_shift.sdc``
      - ``make views``
      - shift
-     - F4
+     - F5
      - no
 
 ``make gds`` writes ``build/calvia_ppu/6_final.gds``. It streams the final
