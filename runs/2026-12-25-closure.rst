@@ -264,6 +264,15 @@ power 47.6 mW, IR drop 0.52% (3.7 mV), 60,735 logic cells, wire 475,991 um,
 commit carries F5's views, the sign-off record in runs/signoff.csv and the
 pending row for the clock-tree check.
 
+``make signoff`` of commit ``2e3e3fa``, which carries those views and
+changes no stage input, in the same clone found every stage up to date and
+ran the project checks and the sign-off run again in 36 min. It ended::
+
+    SIGNOFF PASS calvia_ppu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    make signoff: failed: clock-tree
+
+with the same figures and the same clock-tree miss at TT.
+
 Sibling-cost loop
 -----------------
 
@@ -345,8 +354,8 @@ was tried in this run.
 What was not run
 ----------------
 
-No ``make signoff`` of a commit that carries F5's views has run, so the
-design is not signed off on a clean run. The DRC deck ran on its default
+No clean ``make signoff`` of a commit that carries F5's views has run, so
+the design is not signed off on a clean run. The DRC deck ran on its default
 sample of 106 windows, and ``signoff run --release`` was not run. The skew
 fix was measured on the tree stage of F4's placement and on Q2 to Q4, and
 the late side of the tree (the squarer's five delay buffers) was not

@@ -26,8 +26,11 @@ the sign-off run passed (`SIGNOFF FAIL calvia_ppu (not signed off): 28
 passed; failed: rebuilt`). Of the project's own checks, the
 clock-tree check failed at TT on two pins (62.1 ps against 60 ps, listed
 in signoff/pending with its cause), and every other one passed. The next
-commit carries F5's Liberty views. No `make signoff` of a commit with those
-views has run yet.
+commit carries F5's Liberty views. `make signoff` of commit `2e3e3fa` in the
+same clone, where no stage input had changed and every stage was up to
+date, ended `SIGNOFF PASS calvia_ppu: 29 passed`, with the clock-tree check
+again the only project check to fail. No clean `make signoff` of a commit
+with F5's views has run yet.
 
 ## RTL freeze
 
@@ -174,8 +177,9 @@ committed files.
 
 ## Open
 
-- No `make signoff` of a commit that carries F5's views has run. F5's
-  verdict was SIGNOFF FAIL on `rebuilt` alone. The flow repeats exactly at
+- No clean `make signoff` of a commit that carries F5's views has run.
+  F5's verdict was SIGNOFF FAIL on `rebuilt` alone, and `make signoff` of
+  `2e3e3fa` on F5's build gave SIGNOFF PASS. The flow repeats exactly at
   its fixed thread counts (F5's placed and global-route databases are
   byte-identical to scratch runs Q1 and Q4), so a clean run of the next
   commit is expected to rebuild the committed views.
