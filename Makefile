@@ -136,17 +136,18 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt
 	  || (tail -n 20 $(BUILD_DIR)/logs/gds.log; exit 1)
 	mv $(BUILD_DIR)/6_final.tmp.gds $@
 
-# Hand-off views for the transcoder top, from the final database.  The
-# extraction runs first: the timing views read its SPEF and the mode
-# constraints measure the clock arrivals on it.  Each Liberty corner has a
-# session of its own.
+# Hand-off views for the transcoder top, from the final database: the GDS,
+# the LEF abstract, the netlist, the SPEF of each corner, the constraints of
+# each mode and the Liberty of each corner.  The extraction runs first: the
+# timing views read its SPEF and the mode constraints measure the clock
+# arrivals on it.  Each Liberty corner has a session of its own.
 VIEWS := $(BUILD_DIR)/views
 
 $(eval $(call stamp_rule,views_abstract,$(PROJECT_ROOT)/flow/views_abstract.tcl $(LOAD)))
 $(eval $(call stamp_rule,views_extract,$(PROJECT_ROOT)/flow/views_extract.tcl $(CONSTRAINTS) $(LOAD)))
 $(eval $(call stamp_rule,views_timing,$(PROJECT_ROOT)/flow/views_timing.tcl $(CONSTRAINTS) $(LOAD)))
 
-views: $(VIEWS)/calvia_ppu.lef $(VIEWS)/calvia_ppu.v \
+views: $(BUILD_DIR)/6_final.gds $(VIEWS)/calvia_ppu.lef $(VIEWS)/calvia_ppu.v \
        $(VIEWS)/calvia_ppu_ss.lib $(VIEWS)/calvia_ppu_tt.lib $(VIEWS)/calvia_ppu_ff.lib \
        $(VIEWS)/calvia_ppu_func.sdc $(VIEWS)/calvia_ppu_shift.sdc
 

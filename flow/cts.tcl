@@ -71,75 +71,109 @@ foreach inst [$block getInsts] {
 # root, over 70 um and more (94 ps at SS under the squarer's gate at global
 # route). Every clock net with ten or more buffer loads is split the same
 # way.
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set buffer_loads 0
-  set other_loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      incr buffer_loads
-    } else {
-      incr other_loads
-    }
-  }
-  if {$buffer_loads >= 10 && $other_loads == 0} {
-    dict set branches $net 1
-  }
-}
-set copies 0
-foreach net [dict keys $branches] {
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-  set feed [[$driver findITerm A] getNet]
-  lassign [$driver getLocation] branch_x branch_y
-
-  # A clock gate's output takes one copy at most, beside the root buffer.
-  # Three BUFx12 inputs spread out took an ICGx1's output to 81 ps at SS.
-  set depth 8
-  set reach 0.35
-  set gate [$feed getFirstOutput]
-  if {$gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
-    set depth 1
-    set reach 0.0
-  }
-  set index 0
-  foreach group [split_groups $loads $depth] {
-    set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-    set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
-    set x [expr {round($branch_x + $reach * ($centre_x - $branch_x))}]
-    set y [expr {round($branch_y + $reach * ($centre_y - $branch_y))}]
-    if {$index == 0} {
-      $driver setLocation $x $y
-    } else {
-      set name [$driver getName]_copy_$index
-      set copy [odb::dbInst_create $block [$driver getMaster] $name]
-      set output [odb::dbNet_create $block ${name}_net]
-      $output setSigType CLOCK
-      foreach load $group {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $output
+proc wide_clock_nets {} {
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffer_loads 0
+    set other_loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr buffer_loads
+      } else {
+        incr other_loads
       }
-      [$copy findITerm A] connect $feed
-      [$copy findITerm Y] connect $output
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
-      incr copies
     }
-    incr index
+    if {$buffer_loads >= 10 && $other_loads == 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+foreach net [wide_clock_nets] {
+  dict set branches $net 1
+}
+
+# A copy joins the net that feeds its original, so that net can itself
+# reach ten buffer loads once the nets below it are split: in F5 the net of
+# clkbuf_2_0_0_core_clk_regs drove ten level-3 buffers and copies over
+# 27 x 40 um, and their inputs read 62 ps at TT.  The nets are therefore
+# split in passes until no net of ten or more buffer loads is left that
+# has not been split already.
+set split {}
+set split_nets 0
+set copies 0
+set pass 0
+while {[dict size $branches]} {
+  incr pass
+  set pass_nets 0
+  set pass_copies 0
+  foreach net [dict keys $branches] {
+    dict set split $net 1
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set feed [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] branch_x branch_y
+    incr pass_nets
+
+    # A clock gate's output takes one copy at most, beside the root buffer.
+    # Three BUFx12 inputs spread out took an ICGx1's output to 81 ps at SS.
+    set depth 8
+    set reach 0.35
+    set gate [$feed getFirstOutput]
+    if {$gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
+      set depth 1
+      set reach 0.0
+    }
+    set index 0
+    foreach group [split_groups $loads $depth] {
+      set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+      set x [expr {round($branch_x + $reach * ($centre_x - $branch_x))}]
+      set y [expr {round($branch_y + $reach * ($centre_y - $branch_y))}]
+      if {$index == 0} {
+        $driver setLocation $x $y
+      } else {
+        set name [$driver getName]_copy_$index
+        set copy [odb::dbInst_create $block [$driver getMaster] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        dict set split $output 1
+        foreach load $group {
+          set iterm [lindex $load 0]
+          $iterm disconnect
+          $iterm connect $output
+        }
+        [$copy findITerm A] connect $feed
+        [$copy findITerm Y] connect $output
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr pass_copies
+      }
+      incr index
+    }
+  }
+  puts "bottom branches, pass $pass: $pass_nets nets, $pass_copies buffer copies"
+  incr copies $pass_copies
+  incr split_nets $pass_nets
+  set branches {}
+  foreach net [wide_clock_nets] {
+    if {![dict exists $split $net]} {
+      dict set branches $net 1
+    }
   }
 }
-puts "bottom branches: [dict size $branches] nets, $copies buffer copies"
+puts "bottom branches: $split_nets nets, $copies buffer copies in $pass passes"
 
 # A BUFx12 at x, y (dbu) that takes over every load of a clock net
 proc insert_repeater {net x y name} {
