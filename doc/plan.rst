@@ -643,6 +643,16 @@ at global route). A clock gate's output takes one copy at most, placed
 beside the root buffer, because an ICGx1 that drove three spread-out BUFx12
 inputs reached 85.6 ps there (Q3).
 
+A copy joins the net that feeds its original, so that net can reach ten
+buffer loads only after the nets below it are split. In F5 the net of
+``clkbuf_2_0_0_core_clk_regs`` drove ten level-3 buffers and copies over
+27 x 40 um, and two of their inputs read 62.1 and 61.7 ps at TT on the
+routed layout. The nets are therefore split in passes, until no net of ten
+or more buffer loads is left that has not been split. On F5's placement
+(scratch run Q5) the second pass split three nets with seven copies, and at
+global route the level-3 copies' inputs left the ten worst clock pins at SS
+(Q4: 71.4 ps).
+
 The seven SRAM clock pins are taken off ``core_clk`` while the tree is
 built, because the builder would otherwise put them on a tree of their own,
 balanced to their insertion delay rather than the registers'. Each SRAM is
