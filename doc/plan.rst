@@ -488,8 +488,8 @@ flops and 8,469 um2 of standard cells, 36% above the estimate of about
 cells in its own synthesis), the aggregation stage (12,600) and the feature
 lanes (10,800). Four lanes would bring the count to about 64,000, but a CTU
 would then take 4,096 cycles against the limit of 2,048, so ``LANES`` stays
-at 8. Run F5's final database holds 68,747 standard
-cells (9,346 um2) without taps, fill and decap.
+at 8. Run F6's final database holds 68,706 standard
+cells (9,343 um2) without taps, fill and decap.
 
 The outline is a square of side ``S`` that has lost its northeast quarter to
 the RDO engine. The die is the L polygon itself, and the notch also carries a
@@ -677,16 +677,15 @@ is built, each gate whose registers arrive on average at least half a stage
 (27 ps at SS) before the mean of all registers gets a BUFx12 in front of its
 clock pin for each such stage. The late side is left alone, because the
 worst setup path ends at the decision buffer, one of the latest groups.
-On run F5's routed layout the skew at the registers is 76.5 ps at SS
-(349.5 to 426.1 ps), 59.6 ps at TT and 51.8 ps at FF.
+On run F6's routed layout the skew at the registers is 76.1 ps at SS
+(341.3 to 417.4 ps), 59.1 ps at TT and 50.1 ps at FF.
 
 The project's check ``scripts/clock_tree.tcl`` reads insertion delay, skew
 and the slew at every clock-tree pin in both modes at SS, TT and FF, against
-80 ps at SS and FF and 60 ps at TT. On F5's routed layout the worst pins read 70.3, 62.1
-and 60.9 ps. The two pins over 60 ps at TT are inputs of copies of a
-level-3 buffer of the register tree. Their level-2 net has ten loads over
-27 x 40 um and is not split, because the nets to split are chosen before the
-level-3 copies are added.
+80 ps at SS and FF and 60 ps at TT. On F6's routed layout the worst pins
+read 66.2, 50.7 and 45.7 ps, the first two at the aggregate's operand gate.
+In F5, before the nets were split in passes, two inputs of level-3 copies
+read 62.1 and 61.7 ps at TT.
 
 Timing closure
 ~~~~~~~~~~~~~~
@@ -704,8 +703,9 @@ comes off the root clock nets first, because a router session that starts
 from routed wires checks the supply rails against it. In F4, without a
 fanout limit, the routed extraction missed setup by 6.7 ps and the ECO
 resized two cells. In F5 it met setup at SS (+5.9 ps) before the ECO, which
-added ten hold buffers, and sign-off read +5.9 ps of setup and +5.1 ps of
-hold.
+added ten hold buffers. In F6 the routed extraction read +1.7 ps of setup,
+on the sibling-cost loop, and the ECO added two hold buffers. Sign-off read
++1.7 ps of setup and +6.7 ps of hold.
 
 Power grid
 ----------
@@ -715,4 +715,4 @@ pitch, short M7 stubs where the M6 and M8 straps of a net cross, and a mesh
 on M8 (5.4 um pitch) and M9 (10.8 um pitch), 1.6 um wide, with the block's
 supply pins on M9. Each SRAM gets M5 straps over its M4 supply pins.
 Signals use M1 to M7 only. The static drop with every SRAM at 3 mW is
-0.52% at worst (3.7 mV) on run F5's routed layout, against 3%.
+0.52% at worst (3.7 mV) on run F6's routed layout, against 3%.

@@ -204,8 +204,37 @@ the fix.
      - 
      - 0 router violations; no judged DRC marker
      - 9,346 (final)
+   * - Q5
+     - ``6ac5bd8`` (frozen)
+     - clock tree, nets split in passes (from F5's placed database)
+     - +10.1
+     - 0
+     - +5.0
+     -
+     - not run
+     - 9,426
+   * - Q5
+     - ``6ac5bd8`` (frozen)
+     - global route
+     - +7.1
+     - 0
+     - +9.5
+     - no congestion report written
+     - 18,603 after the first detailed-route pass (F6)
+     - 9,487
+   * - F6
+     - ``6ac5bd8`` (frozen)
+     - routed, ECO, sign-off (make signoff of ``7d94288`` from Q5's global route)
+     - +1.7
+     - 0
+     - +6.7
+     -
+     - 0 router violations; no judged DRC marker
+     - 9,343 (final)
 
-Records: `closure on a clean run of the tip <2026-12-25-closure.rst>`_
+Records: `clock nets split in passes, and the release candidate
+<2026-12-26-release-candidate.rst>`_ (Q5, F6, F7),
+`closure on a clean run of the tip <2026-12-25-closure.rst>`_
 (Q1 to Q4, F5), `timing ECO on the routed layout <2026-12-25-timing-eco.rst>`_ (L, F4),
 `frozen outline, full route and timing ECO <2026-12-25-frozen-outline.rst>`_ (F2),
 `first full pass <2026-12-25-first-full-pass.rst>`_ (F1),

@@ -11,26 +11,20 @@ at 1.0 GHz.
 
 ![final layout](runs/final.png)
 
-The picture is the final database of run F5 (runs/README.rst), without
+The picture is the final database of run F6 (runs/README.rst), without
 filler and decap: the SRAMs in grey, cells by threshold voltage (LVT blue,
 RVT green, SLVT red), the notch in the northeast, pins in magenta.
 
-**Status: not signed off on a clean run yet.** The RTL is frozen (see
-below). Run F5, one `make signoff` from a clean clone of commit `62f7d3f`
-with an empty build folder, took the design on the frozen outline through
-every stage, the timing ECO included, to GDS and the hand-off views in
-3 h 37 min, and ran every check in both modes at SS, TT and FF. Its
-sign-off run failed only on the committed views, which were F4's and
-differ from F5's because the flow changed (`rebuilt`). Every other check of
-the sign-off run passed (`SIGNOFF FAIL calvia_ppu (not signed off): 28
-passed; failed: rebuilt`). Of the project's own checks, the
-clock-tree check failed at TT on two pins (62.1 ps against 60 ps, listed
-in signoff/pending with its cause), and every other one passed. The next
-commit carries F5's Liberty views. `make signoff` of commit `2e3e3fa` in the
-same clone, where no stage input had changed and every stage was up to
-date, ended `SIGNOFF PASS calvia_ppu: 29 passed`, with the clock-tree check
-again the only project check to fail. No clean `make signoff` of a commit
-with F5's views has run yet.
+**Status: not signed off on a clean run yet.** Run F6 took the design with
+the last clock-tree change (commit `7d94288`) from global route through
+detailed routing, the timing ECO, the GDS, the hand-off views and every
+check. Every project check passed, and the sign-off run failed only on
+`rebuilt`, because the committed Liberty views were still F5's
+(`SIGNOFF FAIL calvia_ppu (not signed off): 28 passed; failed: rebuilt`).
+F6's views are committed in `7daa54a`, and nothing is pending. F6 started
+from F5's placed database and the tree and global route of scratch run Q5,
+so it is not a clean run. Run F7, `make signoff` of `7daa54a` from a clean
+clone with an empty build folder, has not finished yet.
 
 ## RTL freeze
 
@@ -44,28 +38,30 @@ grid (bounding box 48,541 um2), from run F2 on.
 
 ## Targets and measured results
 
-Figures come from run F5 on the frozen RTL (runs/2026-12-25-closure.rst),
-`make signoff` of commit `62f7d3f`. They are the sign-off run's
-(build/signoff/calvia_ppu, recorded in runs/signoff.csv) or, where named,
-the project's own checks on the final database with its extracted SPEF.
+Figures come from run F6 on the frozen RTL
+(runs/2026-12-26-release-candidate.rst), `make signoff` of commit
+`7d94288`. They are the sign-off run's (build/signoff/calvia_ppu) or, where
+named, the project's own checks on the final database with its extracted
+SPEF. Power and IR drop rest on the SRAM's typical-only model and are
+estimates.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 ps | +5.9 ps | signoff slack |
-| hold at FF, 10 ps uncertainty | >= 0 ps | +5.1 ps | signoff slack |
-| sibling-cost loop slack at SS | >= 0 ps | +8.3 ps (cost register to `dec_beat[21]`) | scripts/loop_path.tcl |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 ps | +1.7 ps | signoff slack |
+| hold at FF, 10 ps uncertainty | >= 0 ps | +6.7 ps | signoff slack |
+| sibling-cost loop slack at SS | >= 0 ps | +1.7 ps (cost register `taken_value[5]` to `dec_beat[28]`) | scripts/loop_path.tcl |
 | CTU throughput | <= 2,048 cycles | 2,048 cycles (`FIGURE ctu_cycles`) | bench `+test=workload` |
 | cost at the pins to the issue it shapes | <= 4 cycles | 2 cycles (`FIGURE cost_latency`) | bench `+test=cost_loop` |
 | back-to-back costs that each change the next issue | at most 3, as the specification derives | 3 in a row (CTU 3), 2 with four issues outstanding (CTU 4) | bench `+test=cost_loop` |
 | die area, outline fixed at RTL freeze | <= 48,541 um2 | 48,540.9 um2 (S = 220.32 um) | signoff goals |
-| SLVT share of cells | <= 25% | 7.4% (5,120 of 68,747) | scripts/slvt_share.tcl |
-| cells | about 50,000 (sign-off bar 150,000) | 60,735 without buffers and ties; 68,747 in all | signoff size, scripts/slvt_share.tcl |
+| SLVT share of cells | <= 25% | 7.4% (5,085 of 68,706) | scripts/slvt_share.tcl |
+| cells | about 50,000 (sign-off bar 150,000) | 60,735 without buffers and ties; 68,706 in all | signoff size, scripts/slvt_share.tcl |
 | utilization of the L | 54% at RTL freeze | 53.1% at S = 220.32 um | scripts/utilization.tcl |
-| register clock-pin slew at TT | <= 60 ps | 39.3 ps | signoff clocks |
-| clock-path slew at every tree pin | <= 80 ps at SS and FF, 60 ps at TT | 70.3, 62.1 (2 pins over) and 60.9 ps | scripts/clock_tree.tcl |
-| core_clk skew at the registers, SS | | 76.5 ps (insertion 350 to 426 ps; F4 88.3 ps) | scripts/clock_tree.tcl |
-| port registers from the mean clock arrival, SS | <= 50 ps | 35.0 ps | signoff clocks |
-| static IR drop, each SRAM at 3 mW | <= 3% per rail | 0.52% (3.7 mV); power 47.6 mW | signoff ir, power |
+| register clock-pin slew at TT | <= 60 ps | 38.8 ps | signoff clocks |
+| clock-path slew at every tree pin | <= 80 ps at SS and FF, 60 ps at TT | 66.2, 50.7 and 45.7 ps | scripts/clock_tree.tcl |
+| core_clk skew at the registers, SS | | 76.1 ps (insertion 341 to 417 ps) | scripts/clock_tree.tcl |
+| port registers from the mean clock arrival, SS | <= 50 ps | 35.9 ps | signoff clocks |
+| static IR drop, each SRAM at 3 mW | <= 3% per rail | 0.52% (3.7 mV); power 47.6 mW on `+test=workload` at TT | signoff ir, power |
 | coverage, lines and branches | >= 90% | 100% and 100% | signoff coverage |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | signoff mutants |
 | scan shift through all 16 chains | no broken or inverted bit | pass, 8,508 flops | scripts/scan_shift.py |
@@ -107,7 +103,7 @@ Other targets:
 | --- | --- |
 | `make synth` | ORFS synthesis to build/calvia_ppu/synth.v |
 | `make floorplan`, `pdn`, `scan`, `global-place`, `stitch`, `place`, `cts`, `global-route`, `route`, `eco`, `final`, `gds` | the project's own OpenROAD stages, each saving a database; `eco` repairs timing on the routed database |
-| `make views` | LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC under build/calvia_ppu/views |
+| `make views` | GDS, and the LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC under build/calvia_ppu/views |
 | `make clock-tree`, `utilization`, `loop-path`, `slvt-share`, `scan-shift`, `four-state` | the project's own checks (databases chosen by `CLOCK_DATABASE`, `UTILIZATION_DATABASE`, `CHECK_DATABASE`) |
 | `bash scripts/run_bench.sh` | the twelve testbench runs in Verilator |
 
@@ -151,56 +147,49 @@ committed files.
   after reset passes (scripts/four_state.sh).
 - Scan: sixteen chains stitched by location after global placement, chains 0
   to 14 on core_clk and 15 on cfg_clk, synchronizer pairs kept in order;
-  the shift simulation passes on F5's final netlist (scripts/scan_shift.py).
+  the shift simulation passes on F6's final netlist (scripts/scan_shift.py).
 - Floorplan on the outline fixed at RTL freeze (S = 220.32 um), pins on
-  routing tracks; the floorplan check passes on F5's placed and final
+  routing tracks; the floorplan check passes on F5's placed and F6's final
   databases and fails on F1's outline. The outline stands in the limits as
-  a goal on die area, which F5 meets.
-- Routing: F5's detailed route converged to no violation in 87 minutes on
-  12 threads, and the ECO's route in two passes; sign-off routing, LVS and
+  a goal on die area, which F6 meets.
+- Routing: F6's detailed route converged to no violation in 77 minutes on
+  12 threads, and the ECO's route in one pass; sign-off routing, LVS and
   DRC (judged rules, 106 of 529 windows) pass.
 - Timing: every net is limited to 32 loads, so the register bank's decode
-  nets no longer reach the router with 87 loads. F5's routed extraction
-  meets setup at SS before the ECO (+7.7 ps at global route, +5.9 ps
-  routed; F4 +8.1 and -6.7 ps), and the ECO only added ten hold buffers.
-  Sign-off reads +5.9 ps of setup and +5.1 ps of hold.
+  nets no longer reach the router with 87 loads (F4). F6's routed
+  extraction meets setup at SS before the ECO (+7.1 ps at global route,
+  +1.7 ps routed), and the ECO only added two hold buffers. Sign-off reads
+  +1.7 ps of setup and +6.7 ps of hold.
 - Clock tree: clock gates that are a stage or more early get a buffer, and
-  wide clock nets of ten or more buffers are split. F5's skew at SS is
-  76.5 ps (F4 88.3 ps), register clock pins reach 39.3 ps at TT, and port
-  registers lie within 35.0 ps of the mean arrival.
-- Sign-off: in `make signoff` of `62f7d3f` from a clean clone, 28 checks
-  pass and only `rebuilt` fails, because the committed Liberty views were
-  F4's. The kit has no antenna rules. F5's Liberty views are now committed.
-- Hand-off views: LEF abstract with the notch free, Liberty at SS, TT and FF
-  each from a session of its own (F5's, committed under views/), netlist,
-  SPEF and SDC. The integration notes describe them.
+  clock nets of ten or more buffers are split in passes until none is
+  left. F6's worst clock-path slew is 66.2 ps at SS, 50.7 ps at TT and
+  45.7 ps at FF (F5 missed 60 ps at TT on two pins), skew at SS 76.1 ps
+  (F4 88.3 ps), register clock pins reach 38.8 ps at TT, and port
+  registers lie within 35.9 ps of the mean arrival.
+- Sign-off: in F6 every project check passes, and of the sign-off run only
+  `rebuilt` fails, because the committed Liberty views were F5's. F6's
+  views are now committed and nothing is pending. The kit has no antenna
+  rules.
+- Hand-off views: `make views` builds the GDS, the LEF abstract with the
+  notch free, Liberty at SS, TT and FF each from a session of its own (F6's
+  committed under views/), the netlist, the SPEF and the SDC of each mode.
+  The integration notes describe them.
+- CI: `make ci` runs its parts side by side. CI of commit `c655f77` passed
+  in 1,072 s (17.9 minutes), within the aim of 20.
 
 ## Open
 
-- No clean `make signoff` of a commit that carries F5's views has run.
-  F5's verdict was SIGNOFF FAIL on `rebuilt` alone, and `make signoff` of
-  `2e3e3fa` on F5's build gave SIGNOFF PASS. The flow repeats exactly at
-  its fixed thread counts (F5's placed and global-route databases are
-  byte-identical to scratch runs Q1 and Q4), so a clean run of the next
-  commit is expected to rebuild the committed views.
-- The clock-tree check fails at TT on two inputs of level-3 buffer copies
-  (62.1 and 61.7 ps against 60 ps; signoff/pending). Their level-2 net has
-  ten loads over 27 x 40 um and is not split, because the tree script picks
-  the nets to split before it adds the level-3 copies.
-- In F5 the cost register of the sibling-cost loop is clocked 69 ps after
-  the decision register (32 ps in F4). The loop still meets timing
-  (+8.3 ps).
+- No clean `make signoff` of a commit that carries its own views has
+  finished. F7 (clean, commit `7daa54a`) is running. The flow repeats
+  exactly at its fixed thread counts: a clean run of `c655f77` gave placed
+  and tree databases byte-identical to F5's, and F7's placed and tree
+  databases equal F5's and Q5's. `signoff run --release` has not been run
+  to its end.
+- The sibling-cost loop meets timing by 1.7 ps in F6 (8.3 ps in F5). The
+  cost register is clocked 62 ps after the decision register, and the
+  routed 32-load compare net costs about 5 ps more than at global route.
 - The DRC deck runs on its sample of 106 of 529 windows, not on the whole
-  die. `signoff run --release` has not been run.
+  die.
 - The four mutants that change no output survive (tb/README.rst).
-- CI took 1,540 s (25.7 minutes) on its last landing, above the aim of 20.
-  `make ci` now runs the source checks, the function run and the flow side
-  by side, and the checks after global placement together. `.ci/run` of
-  commit `f1a4d87` from a clean clone with an empty HOME took 1,378 s
-  (23.0 minutes) here, with another OpenROAD run beside it. Global
-  placement was most of it (12.8 minutes, 7.5 of them in one timing-driven
-  repair on one core). With the fanout limit, global placement took
-  7.4 minutes in F5 against 11.5 in F4; CI of this commit has not been
-  timed.
 - The block has one flat level, so no flat timing across a hierarchy is
   needed.
