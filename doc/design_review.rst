@@ -75,9 +75,9 @@ testbench, Running), and the model's self-checks by their test names.
      - The SDC limits clock-path slew to 80 ps and the tree is built to meet
        it at SS, with a strong leaf buffer for each SRAM clock pin.
      - ``scripts/clock_tree.tcl`` (``make clock-tree``) on the final layout
-       in both modes at SS, TT and FF, run by ``make signoff``. In run F4 the
-       worst clock-path slew was 61.7 ps at SS, 56.1 ps at TT and 55.5 ps at
-       FF, with no pin over the limit (F2 had ten pins over 60 ps at TT)
+       in both modes at SS, TT and FF, run by ``make signoff``. In run F6 the
+       worst clock-path slew was 66.2 ps at SS, 50.7 ps at TT and 45.7 ps at
+       FF, with no pin over the limit (80 ps at SS and FF, 60 ps at TT)
    * - R7
      - The walker, both mask tables and the port registers within 25 um of
        the inner corner reach 60 to 70% local density.
@@ -85,7 +85,7 @@ testbench, Running), and the model's self-checks by their test names.
      - The mask tables move to the southeast quarter beside the network and
        are read through prefetch registers.
      - ``scripts/corner_density.tcl`` (``make corner-density``) on the
-       placed database, 41.1% in runs P1 and P2
+       placed database, 38.9% in run F7 (41.1% in runs P1 and P2)
    * - R8
      - Layer 2's seventeen-operand sum and the input broadcast to 128 gate
        loads do not fit one cycle at SS.
@@ -95,7 +95,7 @@ testbench, Running), and the model's self-checks by their test names.
        four MACs.
      - the worst paths to the network's registers at SS on the placed
        database of runs P1 (+64.2 ps) and P2 (+65.4 ps), and setup at SS in
-       the sign-off run of ``make signoff``
+       the sign-off run of ``make signoff`` (+1.7 ps worst in run F6)
    * - R9
      - The decide stage needs about 20 cycles a node because of the layer gap
        and the bias and shift words.

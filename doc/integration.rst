@@ -13,7 +13,7 @@ Outline and notch
 -----------------
 
 The die is a square of side 220.32 um without its northeast quarter
-(Calvia-PPU specification, Floorplan). The abstract of run F4 gives the
+(Calvia-PPU specification, Floorplan). The abstract of run F6 gives the
 square as its SIZE and obstructs only the L, as the same two rectangles on
 every layer that carries a shape of the block (M1 to M9 and the
 threshold-voltage implants):
@@ -54,7 +54,7 @@ Pins
 Every signal pin is 0.4 um deep at the die edge and as wide as its layer's
 minimum width. The pins of a group alternate between two layers. Signals
 inside the block use M1 to M7. The table is read from the abstract of run
-F4.
+F6.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,7 @@ Supplies
 --------
 
 VDD and VSS leave the block as its M9 straps, which are its supply pins,
-20 for each net in the abstract of run F4. They are 1.6 um wide, 10.8 um
+20 for each net in the abstract of run F6. They are 1.6 um wide, 10.8 um
 apart for each net, and the two nets alternate 5.4 um apart (the first VSS
 strap at x = 4.03 um, the first VDD strap at x = 9.43 um). The straps over
 the west half run from y = 2.15 um to 218.17 um, and those over the
@@ -127,7 +127,7 @@ onto the block's straps.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The sign-off run of F4 takes the power from the final netlist with its
+The sign-off run of F6 takes the power from the final netlist with its
 extracted parasitics at TT in the functional mode, on the activity of the
 testbench run ``+test=workload`` over its whole length (59.3 us, six CTUs
 with samples always valid and prompt costs, ``core_clk`` at 1.0 GHz and
@@ -144,27 +144,27 @@ as an ideal supply, so the drop in the top's own grid comes on top of it.
      - value
      - run
    * - power, whole block (estimate)
-     - 47.5 mW
-     - F4
+     - 47.6 mW
+     - F6
    * - the seven SRAMs (estimate)
      - 40.8 mW, of which 19.8 mW from the SRAM's Liberty model and
        21.0 mW as 3 mW for each
-     - F4
+     - F6
    * - standard cells
-     - 6.7 mW, of which 3.1 mW in the clock network
-     - F4
+     - 6.8 mW, of which 3.2 mW in the clock network
+     - F6
    * - static IR drop on VDD (estimate)
-     - 0.39% of 0.70 V (2.75 mV)
-     - F4
+     - 0.45% of 0.70 V (3.12 mV)
+     - F6
    * - static IR drop on VSS (estimate)
-     - 0.47% of 0.70 V (3.29 mV)
-     - F4
+     - 0.52% of 0.70 V (3.66 mV)
+     - F6
 
 The SRAM has a typical-only Liberty model, and the 3 mW for each SRAM is
 an assumption, so the power and both drops are estimates. The block's limit
 on the drop is 3%. On both rails the worst point is the last clock buffer in
-front of SRAM ``u_s0b`` at the north edge, at (60.9, 217.9) um. The Liberty
-timing models carry no power.
+front of SRAM ``u_s0b`` at the north edge, at x = 60.9 um and y = 217.4 um
+on VDD and 217.1 um on VSS. The Liberty timing models carry no power.
 
 Clocks and resets
 -----------------
@@ -180,7 +180,7 @@ mean arrival at the block's registers, so the top delivers each clock to the
 block's pin about that much ahead of the clock of its own registers next to
 the block.
 
-The figures below come from run F4 (routed, extracted). The mean arrival at
+The figures below come from run F6 (routed, extracted). The mean arrival at
 the registers is counted from the clock pin, as each timing model's session
 prints it. The tree path is the rising edge of the models'
 ``min_clock_tree_path`` and ``max_clock_tree_path``, which count the SRAM
@@ -195,34 +195,34 @@ clock pins too.
      - tree path, min to max (ps)
    * - ``core_clk``
      - SS
-     - 353
-     - 260 to 410
+     - 363.1
+     - 233 to 415
    * - ``core_clk``
      - TT
-     - 265
-     - 197 to 310
+     - 273.1
+     - 177 to 314
    * - ``core_clk``
      - FF
-     - 216
-     - 162 to 256
+     - 222.2
+     - 145 to 257
    * - ``cfg_clk``
      - SS
-     - 116
-     - 111 to 121
+     - 117.5
+     - 109 to 130
    * - ``cfg_clk``
      - TT
-     - 88
-     - 83 to 93
+     - 89.4
+     - 82 to 100
    * - ``cfg_clk``
      - FF
-     - 73
-     - 67 to 77
+     - 73.9
+     - 66 to 83
 
 The block's own clock check (``scripts/clock_tree.tcl``) reads 4 to 9 ps
 more for the mean, because it keeps the BUFx2 driver that the block's
-constraints put on each clock port (362.5 ps for ``core_clk`` at SS in F4).
+constraints put on each clock port (372.4 ps for ``core_clk`` at SS in F6).
 The earliest sinks of ``core_clk`` are SRAM clock pins, so its minimum tree
-path partly rests on the SRAM's typical-only model.
+path rests partly on the SRAM's typical-only model and is an estimate.
 
 Both resets are active low, asserted asynchronously and released through a
 synchronizer of their own domain inside the block, so the top may release
@@ -303,7 +303,7 @@ functional mode the top holds ``scan_en`` and ``scan_mode`` low, and in the
 shift mode it holds both high. ``scan_mode`` also routes both reset pins
 past their synchronizers.
 
-The chains of run F4 are listed below from its chain report. In F4,
+The chains of run F6 are listed below from its chain report. In F6,
 ``make scan-shift`` shifted through every chain of the final netlist with
 these lengths and polarities.
 
@@ -330,18 +330,17 @@ these lengths and polarities.
 The 16 chains hold 8,508 flops.
 
 The timing model is written with ``scan_en`` free, as in the block's flow, so
-that it has the arcs of both modes. In the models of run F4, ``scan_en``
+that it has the arcs of both modes. In the models of run F6, ``scan_en``
 and ``scan_in`` have setup and hold to their clocks and ``scan_out`` a
 clock-to-output arc. ``scan_mode`` is held low in the model and has no arc.
 
 Views
 -----
 
-Every view is built from the final database (``6_final.odb``), and ``make
-signoff`` builds them all before its sign-off run. The views now committed
-come from run F5. The figures in this note that name run F4 were read from
-F4's build. Its abstract is the same as F5's, and its timing arcs differ
-from F5's.
+Every view is built from the final database (``6_final.odb``) by ``make
+views``, and ``make signoff`` runs ``make views`` before its sign-off run.
+Every view in the table comes from run F6. Its abstract is byte-identical
+to those of runs F4 and F5.
 
 .. list-table::
    :header-rows: 1
@@ -354,66 +353,66 @@ from F5's.
      - committed
    * - layout
      - ``6_final.gds``
-     - ``make gds``
-     -
-     - F5
+     - ``make views`` (also ``make gds``)
+     - all
+     - F6
      - no
    * - abstract, notch free
      - ``calvia_ppu.lef``
      - ``make views``
-     -
-     - F5
+     - all
+     - F6
      - ``views/calvia_ppu.lef``
    * - timing model
      - ``calvia_ppu_ss.lib``
      - ``make views``
      - SS, func with ``scan_en`` free
-     - F5
+     - F6
      - ``views/calvia_ppu_ss.lib``
    * - timing model
      - ``calvia_ppu_tt.lib``
      - ``make views``
      - TT, func with ``scan_en`` free
-     - F5
+     - F6
      - ``views/calvia_ppu_tt.lib``
    * - timing model
      - ``calvia_ppu_ff.lib``
      - ``make views``
      - FF, func with ``scan_en`` free
-     - F5
+     - F6
      - ``views/calvia_ppu_ff.lib``
    * - netlist without taps, fill and decap
      - ``calvia_ppu.v``
      - ``make views``
-     -
-     - F5
+     - all
+     - F6
      - no
    * - extracted parasitics
      - ``calvia_ppu_ss.spef``, ``calvia_ppu_tt.spef``, ``calvia_ppu_ff.spef``
      - ``make views``
      - SS, TT and FF
-     - F5
+     - F6
      - no
    * - constraints
      - ``calvia_ppu_func.sdc``
      - ``make views``
      - func
-     - F5
+     - F6
      - no
    * - constraints
      - ``calvia_ppu_shift.sdc``
      - ``make views``
      - shift
-     - F5
+     - F6
      - no
 
-``make gds`` writes ``build/calvia_ppu/6_final.gds``. It streams the final
-DEF through KLayout with the kit's cell layouts. The kit has no layout for
-the SRAM, so the seven ``fakeram_256x128`` instances are empty cells in the
-GDS.
+``make views`` first writes ``build/calvia_ppu/6_final.gds``, the same file
+as ``make gds``. The final DEF is streamed through KLayout with the kit's
+cell layouts. The kit has no layout for the SRAM, so the seven
+``fakeram_256x128`` instances are empty cells in the GDS.
 
-``make views`` writes the other views to ``build/calvia_ppu/views/`` in
-these OpenROAD sessions:
+The other views are written to ``build/calvia_ppu/views/`` in these OpenROAD
+sessions:
 
 - ``flow/views_abstract.tcl`` writes the abstract.
 - ``flow/views_extract.tcl`` extracts the parasitics and then writes the
@@ -428,7 +427,9 @@ these OpenROAD sessions:
 The constraints and the timing models wait for the extraction, since both
 read its SPEF. The abstract and the three timing models are committed under
 ``views/``, so that the top can be built without the block's flow, and the
-sign-off run fails when they differ from the ones just built.
+sign-off run fails when they differ from the ones just built. The sign-off
+run of F6 failed on that comparison alone, because the timing models then
+committed were F5's. The committed models are now F6's.
 
 The netlist leaves out the cells without a signal pin, since it serves flat
 timing and gate-level simulation of the top. The SDC files name the
@@ -453,13 +454,13 @@ corner's clock-to-output, which would hide hold misses at the top.
 The model is written from the functional constraints without the input
 drivers. write_timing_model would otherwise count the driver of the clock
 port into every arc, and the top counts its own driver again. Read on the
-final database and SPEF of run F4 at SS, the BUFx2 driver of the
-constraints adds 9.3 ps to the mean arrival of ``core_clk`` and about 10 ps
+final database and SPEF of run F6 at SS, the BUFx2 driver of the
+constraints adds 9.3 ps to the mean arrival of ``core_clk`` and 10 to 11 ps
 to the latest arrival at every output of both clocks.
 
 The model holds no derate and no clock uncertainty. OpenSTA sets the block's
 derates aside while it writes the model, and its margins leave out the
-uncertainty (on the final database of run F4 at FF, a model written with
+uncertainty (on the final database of run F6 at FF, a model written with
 both removed was identical). The top applies its own to the model's arcs.
 No port path passes through an SRAM, so the model's arcs do not rest on the
 SRAM's typical-only model.
@@ -473,7 +474,7 @@ domain's reset synchronizer, and its path to the pins is the longer one, so
 their latest arrival comes from the synchronizer and the earliest from the
 port register. The top should add the spread to its hold margin at each
 output, above all on those pins. The spreads below were read on the final
-database and SPEF of run F4 at FF, with the model's constraints and no
+database and SPEF of run F6 at FF, with the model's constraints and no
 derate, for each output and each edge:
 
 .. list-table::
@@ -481,18 +482,18 @@ derate, for each output and each edge:
 
    * - outputs
      - latest minus earliest arrival (ps)
-   * - ``cost_ready``
-     - 175
-   * - ``dec_valid``
-     - 131
    * - ``smp_ready``
-     - 78
+     - 135
+   * - ``cost_ready``
+     - 113
+   * - ``dec_valid``
+     - 93
    * - ``reg_ack``
-     - 22
+     - 24
    * - ``scan_out``
-     - 5 to 15
+     - 4 to 14
    * - ``dec_data``, ``dec_kind``, ``dec_mask``, ``dec_node``
-     - 9 to 11
+     - 10 to 11
    * - ``reg_rdata``
      - 6 to 7
 
