@@ -340,7 +340,9 @@ Views
 Every view is built from the final database (``6_final.odb``) by ``make
 views``, and ``make signoff`` runs ``make views`` before its sign-off run.
 Every view in the table comes from run F6. Its abstract is byte-identical
-to those of runs F4 and F5.
+to those of runs F4 and F5. The release run F7, a clean ``make signoff`` of
+the release commit, rebuilt the final database and every committed view
+byte for byte, so the figures in this note hold for F7 as well.
 
 .. list-table::
    :header-rows: 1

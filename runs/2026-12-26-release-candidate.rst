@@ -111,6 +111,9 @@ databases Q5's. A clean run of ``c655f77`` started in the same way gave
 placed and tree DEF files byte-identical to F5's, and was stopped in global
 route so that the router's memory stayed free for F6.
 
+F7 ended in 3 h 26 min with SIGNOFF PASS, and its databases from detailed
+routing on, and its views, equal F6's byte for byte (runs/2026-12-26-release.rst).
+
 What was not run
 ----------------
 

@@ -231,8 +231,36 @@ the fix.
      -
      - 0 router violations; no judged DRC marker
      - 9,343 (final)
+   * - F7
+     - ``6ac5bd8`` (frozen)
+     - clock tree (make signoff of ``7daa54a``, clean; equal to Q5)
+     - +10.1
+     - 0
+     - +5.0
+     -
+     - not run
+     - 9,426
+   * - F7
+     - ``6ac5bd8`` (frozen)
+     - global route (equal to Q5)
+     - +7.1
+     - 0
+     - +9.5
+     - no congestion report written
+     - 18,603 after the first detailed-route pass
+     - 9,487
+   * - F7
+     - ``6ac5bd8`` (frozen)
+     - routed, ECO, sign-off, release (equal to F6)
+     - +1.7
+     - 0
+     - +6.7
+     -
+     - 0 router violations; no judged DRC marker
+     - 9,343 (final)
 
-Records: `clock nets split in passes, and the release candidate
+Records: `release run <2026-12-26-release.rst>`_ (F7),
+`clock nets split in passes, and the release candidate
 <2026-12-26-release-candidate.rst>`_ (Q5, F6, F7),
 `closure on a clean run of the tip <2026-12-25-closure.rst>`_
 (Q1 to Q4, F5), `timing ECO on the routed layout <2026-12-25-timing-eco.rst>`_ (L, F4),

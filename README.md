@@ -11,20 +11,17 @@ at 1.0 GHz.
 
 ![final layout](runs/final.png)
 
-The picture is the final database of run F6 (runs/README.rst), without
-filler and decap: the SRAMs in grey, cells by threshold voltage (LVT blue,
-RVT green, SLVT red), the notch in the northeast, pins in magenta.
+The picture is the final database of runs F6 and F7, which are
+byte-identical (runs/README.rst), without filler and decap: the SRAMs in
+grey, cells by threshold voltage (LVT blue, RVT green, SLVT red), the notch
+in the northeast, pins in magenta.
 
-**Status: not signed off on a clean run yet.** Run F6 took the design with
-the last clock-tree change (commit `7d94288`) from global route through
-detailed routing, the timing ECO, the GDS, the hand-off views and every
-check. Every project check passed, and the sign-off run failed only on
-`rebuilt`, because the committed Liberty views were still F5's
-(`SIGNOFF FAIL calvia_ppu (not signed off): 28 passed; failed: rebuilt`).
-F6's views are committed in `7daa54a`, and nothing is pending. F6 started
-from F5's placed database and the tree and global route of scratch run Q5,
-so it is not a clean run. Run F7, `make signoff` of `7daa54a` from a clean
-clone with an empty build folder, has not finished yet.
+**Status: signed off.** Release 1.0 is commit `7daa54a`. Run F7, `make signoff`
+of that commit from a clean clone with an empty build folder, rebuilt every
+stage to the GDS and the hand-off views in 3 h 26 min and ended
+`SIGNOFF PASS calvia_ppu: 29 passed`, with every project check passing. Its views equal the
+committed ones byte for byte. `signoff run signoff/calvia_ppu.toml
+--release` on F7's build ended `SIGNOFF PASS calvia_ppu: 30 passed`. Nothing is pending.
 
 ## RTL freeze
 
@@ -38,12 +35,14 @@ grid (bounding box 48,541 um2), from run F2 on.
 
 ## Targets and measured results
 
-Figures come from run F6 on the frozen RTL
-(runs/2026-12-26-release-candidate.rst), `make signoff` of commit
-`7d94288`. They are the sign-off run's (build/signoff/calvia_ppu) or, where
-named, the project's own checks on the final database with its extracted
-SPEF. Power and IR drop rest on the SRAM's typical-only model and are
-estimates.
+Figures come from the release run F7 on the frozen RTL
+(runs/2026-12-26-release.rst), `make signoff` of commit `7daa54a` from a
+clean clone. They are the sign-off run's (build/signoff/calvia_ppu,
+recorded in runs/signoff.csv) or, where named, the project's own checks on
+the final database with its extracted SPEF. F7's databases from detailed
+routing on are byte-identical to F6's, so F6's record
+(runs/2026-12-26-release-candidate.rst) explains the same figures. Power
+and IR drop rest on the SRAM's typical-only model and are estimates.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
@@ -125,6 +124,27 @@ committed files.
 | signoff/ | sign-off configuration, locked limits, pending items |
 | runs/ | run table, run records, layout picture |
 
+## Release 1.0
+
+The release is commit `7daa54a`, the commit of run F7. Later commits
+change only documents and run records. F7's verdicts:
+
+    make signoff:                SIGNOFF PASS calvia_ppu: 29 passed
+    signoff run ... --release:   SIGNOFF PASS calvia_ppu: 30 passed
+
+The hand-off views, each built by `make views` from F7's final database
+(doc/integration.rst lists their corners, modes, pins, clocks, scan chains
+and supplies):
+
+| view | file | committed |
+| --- | --- | --- |
+| layout | build/calvia_ppu/6_final.gds | no |
+| abstract, notch free | views/calvia_ppu.lef | yes |
+| timing models at SS, TT and FF | views/calvia_ppu_ss.lib, calvia_ppu_tt.lib, calvia_ppu_ff.lib | yes |
+| netlist | build/calvia_ppu/views/calvia_ppu.v | no |
+| parasitics at SS, TT and FF | build/calvia_ppu/views/calvia_ppu_ss.spef, _tt, _ff | no |
+| constraints of the func and shift modes | build/calvia_ppu/views/calvia_ppu_func.sdc, calvia_ppu_shift.sdc | no |
+
 ## Closed
 
 - Specification, interface description, integration notes and review table
@@ -147,31 +167,31 @@ committed files.
   after reset passes (scripts/four_state.sh).
 - Scan: sixteen chains stitched by location after global placement, chains 0
   to 14 on core_clk and 15 on cfg_clk, synchronizer pairs kept in order;
-  the shift simulation passes on F6's final netlist (scripts/scan_shift.py).
+  the shift simulation passes on F7's final netlist (scripts/scan_shift.py).
 - Floorplan on the outline fixed at RTL freeze (S = 220.32 um), pins on
-  routing tracks; the floorplan check passes on F5's placed and F6's final
-  databases and fails on F1's outline. The outline stands in the limits as
-  a goal on die area, which F6 meets.
-- Routing: F6's detailed route converged to no violation in 77 minutes on
+  routing tracks; the floorplan check passes on F7's final database and,
+  in CI, on the placed one, and fails on F1's outline. The outline stands in the limits as
+  a goal on die area, which F7 meets.
+- Routing: F7's detailed route converged to no violation in 88 minutes on
   12 threads, and the ECO's route in one pass; sign-off routing, LVS and
   DRC (judged rules, 106 of 529 windows) pass.
 - Timing: every net is limited to 32 loads, so the register bank's decode
-  nets no longer reach the router with 87 loads (F4). F6's routed
+  nets no longer reach the router with 87 loads (F4). F7's routed
   extraction meets setup at SS before the ECO (+7.1 ps at global route,
   +1.7 ps routed), and the ECO only added two hold buffers. Sign-off reads
   +1.7 ps of setup and +6.7 ps of hold.
 - Clock tree: clock gates that are a stage or more early get a buffer, and
   clock nets of ten or more buffers are split in passes until none is
-  left. F6's worst clock-path slew is 66.2 ps at SS, 50.7 ps at TT and
+  left. F7's worst clock-path slew is 66.2 ps at SS, 50.7 ps at TT and
   45.7 ps at FF (F5 missed 60 ps at TT on two pins), skew at SS 76.1 ps
   (F4 88.3 ps), register clock pins reach 38.8 ps at TT, and port
   registers lie within 35.9 ps of the mean arrival.
-- Sign-off: in F6 every project check passes, and of the sign-off run only
-  `rebuilt` fails, because the committed Liberty views were F5's. F6's
-  views are now committed and nothing is pending. The kit has no antenna
-  rules.
+- Sign-off: F7, a clean `make signoff` of `7daa54a`, ended
+  `SIGNOFF PASS calvia_ppu: 29 passed` with every project check passing, and
+  `--release` on its build ended `SIGNOFF PASS calvia_ppu: 30 passed`. The kit has no
+  antenna rules.
 - Hand-off views: `make views` builds the GDS, the LEF abstract with the
-  notch free, Liberty at SS, TT and FF each from a session of its own (F6's
+  notch free, Liberty at SS, TT and FF each from a session of its own (F6's, which F7 rebuilt exactly,
   committed under views/), the netlist, the SPEF and the SDC of each mode.
   The integration notes describe them.
 - CI: `make ci` runs its parts side by side. CI of commit `c655f77` passed
@@ -179,17 +199,11 @@ committed files.
 
 ## Open
 
-- No clean `make signoff` of a commit that carries its own views has
-  finished. F7 (clean, commit `7daa54a`) is running. The flow repeats
-  exactly at its fixed thread counts: a clean run of `c655f77` gave placed
-  and tree databases byte-identical to F5's, and F7's placed and tree
-  databases equal F5's and Q5's. `signoff run --release` has not been run
-  to its end.
-- The sibling-cost loop meets timing by 1.7 ps in F6 (8.3 ps in F5). The
+- The sibling-cost loop meets timing by 1.7 ps in F7 (8.3 ps in F5). The
   cost register is clocked 62 ps after the decision register, and the
   routed 32-load compare net costs about 5 ps more than at global route.
-- The DRC deck runs on its sample of 106 of 529 windows, not on the whole
-  die.
+- The DRC deck runs on its sample of 106 of 529 windows, in the release
+  run too, not on the whole die.
 - The four mutants that change no output survive (tb/README.rst).
 - The block has one flat level, so no flat timing across a hierarchy is
   needed.
