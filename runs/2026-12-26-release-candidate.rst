@@ -1,5 +1,5 @@
 Clock nets split in passes, and the release candidate (Q5, F6, F7)
-=================================================================
+==================================================================
 
 F5 missed the project's clock-tree check at TT on two pins, both inputs of
 copies of a level-3 buffer of the register tree::
