@@ -114,6 +114,33 @@ database with the extracted SPEF.
      - SIGNOFF PASS, 30 passed (48 min, beside the sign-off run)
      - not run
 
+The two loop results
+--------------------
+
+The sibling-cost loop's own path, on F7's final database with the
+extracted SPEF at SS (``scripts/loop_path.tcl``), is the path of F6 (the
+cell list with the register groups that join it is in
+runs/2026-12-26-release-candidate.rst)::
+
+    425.5 ^ u_walker.u_cost_input.taken_value[5]$_SDFF_PP0_/CLK
+   1329.2 v u_walker.u_decision_buffer.dec_beat[28]$_SDFFE_PP0P_/D
+   1363.3 ^ u_walker.u_decision_buffer.dec_beat[28]$_SDFFE_PP0P_/CLK
+            1.7   slack (MET)
+
+The back-to-back case is the testbench run ``+test=cost_loop`` in the
+release run's bench check, where the RDO engine returns costs on
+consecutive edges::
+
+    walk 3: 85 costs in back-to-back windows, 47 change the issue that follows them, 32 dropped, longest run 3, 15 runs of three, most outstanding 3
+    walk 4: 85 costs in back-to-back windows, 31 change the issue that follows them, 48 dropped, longest run 2, 0 runs of three, most outstanding 4
+    FIGURE cost_latency 2
+
+At most three costs in a row each change the issue that follows (CTU 3,
+walk 3), two with four issues outstanding (CTU 4), and a cost at the pins
+reaches the issue that reflects it within 2 cycles (limit 4). The
+specification allows no run longer than three (Calvia-PPU specification,
+Cost-to-issue latency).
+
 What was not run or only sampled
 --------------------------------
 

@@ -48,10 +48,10 @@ and IR drop rest on the SRAM's typical-only model and are estimates.
 | --- | --- | --- | --- |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 ps | +1.7 ps | signoff slack |
 | hold at FF, 10 ps uncertainty | >= 0 ps | +6.7 ps | signoff slack |
-| sibling-cost loop slack at SS | >= 0 ps | +1.7 ps (cost register `taken_value[5]` to `dec_beat[28]`) | scripts/loop_path.tcl |
+| sibling-cost loop slack at SS | >= 0 ps | +1.7 ps (cost register `taken_value[5]` to `dec_beat[28]`), F7 | scripts/loop_path.tcl |
 | CTU throughput | <= 2,048 cycles | 2,048 cycles (`FIGURE ctu_cycles`) | bench `+test=workload` |
-| cost at the pins to the issue it shapes | <= 4 cycles | 2 cycles (`FIGURE cost_latency`) | bench `+test=cost_loop` |
-| back-to-back costs that each change the next issue | at most 3, as the specification derives | 3 in a row (CTU 3), 2 with four issues outstanding (CTU 4) | bench `+test=cost_loop` |
+| cost at the pins to the issue it shapes | <= 4 cycles | 2 cycles (`FIGURE cost_latency`), F7 | bench `+test=cost_loop` |
+| back-to-back costs that each change the next issue | at most 3, as the specification derives | 3 in a row (CTU 3), 2 with four issues outstanding (CTU 4), F7 | bench `+test=cost_loop` |
 | die area, outline fixed at RTL freeze | <= 48,541 um2 | 48,540.9 um2 (S = 220.32 um) | signoff goals |
 | SLVT share of cells | <= 25% | 7.4% (5,085 of 68,706) | scripts/slvt_share.tcl |
 | cells | about 50,000 (sign-off bar 150,000) | 60,735 without buffers and ties; 68,706 in all | signoff size, scripts/slvt_share.tcl |
