@@ -8,6 +8,13 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 export PROJECT_ROOT BUILD_DIR FLOW_HOME
 
+# Speed grades, each with its sign-off configuration and core period in
+# ps.  The layout is closed once, at the 1,050 MHz grade's period, and
+# signed off at both.  The checks that read the functional constraints
+# take the period from CORE_PERIOD; the flow's stages always use 952.
+GRADES := calvia_ppu:1000 calvia_ppu_1050:952
+export CORE_PERIOD ?= 952
+
 RTL := $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 CONSTRAINTS := $(wildcard $(PROJECT_ROOT)/constraints/*)
 STAGE := $(PROJECT_ROOT)/flow/run_stage.sh
@@ -32,9 +39,9 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/calvia_ppu/base
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 .PHONY: FORCE ci synth floorplan pdn scan place global-place ci-flow check-floorplan \
-        ci-sources ci-function ci-early ci-checks-func ci-checks-shift \
+        ci-sources ci-function ci-function-1050 ci-early ci-early-1050 ci-checks-func ci-checks-shift \
         stitch cts global-route route eco final gds clock-tree utilization scan-shift \
-        slvt-share loop-path corner-density picture clean signoff four-state check-floorplan-final views
+        slvt-share loop-path corner-density picture clean signoff release four-state check-floorplan-final views
 
 synth: $(BUILD_DIR)/synth.v
 
@@ -149,7 +156,7 @@ $(eval $(call stamp_rule,views_timing,$(PROJECT_ROOT)/flow/views_timing.tcl $(CO
 
 views: $(BUILD_DIR)/6_final.gds $(VIEWS)/calvia_ppu.lef $(VIEWS)/calvia_ppu.v \
        $(VIEWS)/calvia_ppu_ss.lib $(VIEWS)/calvia_ppu_tt.lib $(VIEWS)/calvia_ppu_ff.lib \
-       $(VIEWS)/calvia_ppu_func.sdc $(VIEWS)/calvia_ppu_shift.sdc
+       $(foreach grade,$(GRADES),$(foreach mode,func shift,$(VIEWS)/$(word 1,$(subst :, ,$(grade)))_$(mode).sdc))
 
 $(VIEWS)/calvia_ppu.lef: $(BUILD_DIR)/6_final.odb $(STAMPS)/views_abstract.sum
 	DATABASE=6_final $(STAGE) views_abstract
@@ -158,8 +165,14 @@ $(VIEWS)/calvia_ppu.lef: $(BUILD_DIR)/6_final.odb $(STAMPS)/views_abstract.sum
 $(VIEWS)/calvia_ppu.v: $(BUILD_DIR)/6_final.odb $(STAMPS)/views_extract.sum
 	DATABASE=6_final $(STAGE) views_extract
 
+# Constraints of each mode at each grade
 $(VIEWS)/calvia_ppu_%.sdc: $(VIEWS)/calvia_ppu.v
-	DATABASE=6_final MODE=$* LOG_NAME=views_sdc_$* $(STAGE) views_extract
+	DATABASE=6_final MODE=$* CORE_PERIOD=1000 VIEW_NAME=calvia_ppu LOG_NAME=views_sdc_$* \
+	  $(STAGE) views_extract
+
+$(VIEWS)/calvia_ppu_1050_%.sdc: $(VIEWS)/calvia_ppu.v
+	DATABASE=6_final MODE=$* CORE_PERIOD=952 VIEW_NAME=calvia_ppu_1050 LOG_NAME=views_sdc_1050_$* \
+	  $(STAGE) views_extract
 
 $(VIEWS)/calvia_ppu_ss.lib: $(VIEWS)/calvia_ppu.v $(STAMPS)/views_timing.sum
 	DATABASE=6_final CORNERS=slow LOG_NAME=views_timing_slow $(STAGE) views_timing
@@ -191,7 +204,7 @@ CLOCK_DATABASE ?= cts
 clock-tree: $(BUILD_DIR)/$(CLOCK_DATABASE).odb
 	status=0; for mode in func shift; do \
 	  DATABASE=$(CLOCK_DATABASE) MODE=$$mode CORNERS="slow typical fast" SPEF="$(SPEF)" \
-	    THREADS=4 LOG_NAME=clock_tree_$(CLOCK_DATABASE)_$$mode \
+	    THREADS=4 LOG_NAME=clock_tree_$(CLOCK_DATABASE)_$${mode}_$(CORE_PERIOD) \
 	    $(STAGE) $(PROJECT_ROOT)/scripts/clock_tree.tcl || status=1; \
 	done; exit $$status
 
@@ -238,19 +251,46 @@ four-state:
 check-floorplan-final: $(BUILD_DIR)/6_final.odb
 	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/check_floorplan.py $(BUILD_DIR)/6_final.def
 
+# Each grade's sign-off run has its own output folder under build/signoff,
+# and the two run side by side.  The checks that read the period run at
+# both grades.
+GRADE_CHECKS := loop-path clock-tree
+SIGNOFF_GRADE_THREADS ?= 6
+
 signoff: $(BUILD_DIR)/6_final.gds
-	@status=0; failed=""; \
+	@status=0; failed=""; runs=""; \
 	$(MAKE) views || { status=1; failed="$$failed views"; }; \
-	signoff run signoff/calvia_ppu.toml --record -j $(SIGNOFF_THREADS) \
-	  > $(BUILD_DIR)/logs/signoff_run.log 2>&1 & run=$$!; \
+	for grade in $(GRADES); do \
+	  name=$${grade%%:*}; \
+	  signoff run signoff/$$name.toml --record -j $(SIGNOFF_GRADE_THREADS) \
+	    > $(BUILD_DIR)/logs/signoff_run_$$name.log 2>&1 & runs="$$runs $$!:$$name"; \
+	done; \
 	for check in $(FINAL_CHECKS); do \
 	  $(MAKE) $$check CHECK_DATABASE=6_final CLOCK_DATABASE=6_final UTILIZATION_DATABASE=6_final \
 	    SPEF=$(FINAL_SPEF) || { status=1; failed="$$failed $$check"; }; \
 	done; \
-	wait $$run || { status=1; failed="$$failed signoff"; }; \
-	tail -n 60 $(BUILD_DIR)/logs/signoff_run.log; \
+	for check in $(GRADE_CHECKS); do \
+	  $(MAKE) $$check CHECK_DATABASE=6_final CLOCK_DATABASE=6_final SPEF=$(FINAL_SPEF) \
+	    CORE_PERIOD=1000 || { status=1; failed="$$failed $$check@1000"; }; \
+	done; \
+	for run in $$runs; do \
+	  wait $${run%%:*} || { status=1; failed="$$failed signoff:$${run#*:}"; }; \
+	  tail -n 60 $(BUILD_DIR)/logs/signoff_run_$${run#*:}.log; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "make signoff: failed:$$failed"; fi; \
 	exit $$status
+
+# The release bars of both grades on the same build, side by side
+release:
+	@status=0; runs=""; for grade in $(GRADES); do \
+	  name=$${grade%%:*}; \
+	  signoff run signoff/$$name.toml --release --out build/signoff/release_$$name \
+	    -j $(SIGNOFF_GRADE_THREADS) > $(BUILD_DIR)/logs/release_$$name.log 2>&1 & runs="$$runs $$!:$$name"; \
+	done; \
+	for run in $$runs; do \
+	  wait $${run%%:*} || status=1; \
+	  tail -n 40 $(BUILD_DIR)/logs/release_$${run#*:}.log; \
+	done; exit $$status
 
 # The README's test command: the function checks with mutants, the flow
 # through global placement with its checks, and the early sign-off run on
@@ -260,8 +300,8 @@ SIGNOFF_THREADS ?= 8
 # Every part of CI side by side.  Make keeps going past a failure so that
 # every check reports, and prints each target's output whole when it ends.
 ci:
-	@$(MAKE) --no-print-directory -k -j 5 -O ci-sources ci-function ci-flow ci-early \
-	  || { echo "make ci: failed"; exit 1; }
+	@$(MAKE) --no-print-directory -k -j 7 -O ci-sources ci-function ci-function-1050 ci-flow \
+	  ci-early ci-early-1050 || { echo "make ci: failed"; exit 1; }
 
 # The checks beside the flow run at low priority, so that a loaded host
 # gives the flow its cores first; they still end long before it.
@@ -285,3 +325,15 @@ ci-function:
 ci-early: $(BUILD_DIR)/global_place.odb
 	MAKEFLAGS= signoff run signoff/calvia_ppu.toml --early $(BUILD_DIR)/global_place.odb \
 	  --out build/signoff/ci-early -j $(SIGNOFF_THREADS)
+
+# The 1,050 MHz grade: its bench at 952 ps, and its early run
+ci-function-1050:
+	@mkdir -p $(BUILD_DIR)/logs
+	@MAKEFLAGS= $(BACKGROUND) signoff run signoff/calvia_ppu_1050.toml --only lock,design,bench \
+	  --out build/signoff/ci-function-1050 -j $(SIGNOFF_THREADS) \
+	  > $(BUILD_DIR)/logs/ci_function_1050.log 2>&1; status=$$?; \
+	cat $(BUILD_DIR)/logs/ci_function_1050.log; exit $$status
+
+ci-early-1050: $(BUILD_DIR)/global_place.odb
+	MAKEFLAGS= signoff run signoff/calvia_ppu_1050.toml --early $(BUILD_DIR)/global_place.odb \
+	  --out build/signoff/ci-early-1050 -j $(SIGNOFF_THREADS)

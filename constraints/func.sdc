@@ -1,6 +1,8 @@
 # calvia_ppu functional mode, in ps and fF
 
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# CORE_PERIOD is the speed grade's core period: 952 for the 1,050 MHz
+# grade, at which the layout is closed, and 1000 for the 1.0 GHz grade.
+create_clock -name core_clk -period $::env(CORE_PERIOD) [get_ports core_clk]
 create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 
 # Scan shift and the reset bypass of scan mode are off in functional mode.

@@ -9,7 +9,7 @@ export PLATFORM        = asap7
 export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND  = slang
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ABC_CLOCK_PERIOD_IN_PS = 952
 
 # Map at the slow corner, where the design is timed.
 export CORNER = WC

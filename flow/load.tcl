@@ -74,7 +74,10 @@ proc write_stage {name} {
 
 # Timing setup: the flow leaves scan enable free so that shift paths
 # take hold repair too; sign-off holds it by case analysis in each mode.
+# Every stage closes the layout at the 1,050 MHz grade's period, which
+# serves the 1.0 GHz grade too.
 proc read_constraints {} {
+  set ::env(CORE_PERIOD) 952
   read_sdc $::project/constraints/func.sdc
   unset_case_analysis [get_ports scan_en]
 }

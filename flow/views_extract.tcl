@@ -16,7 +16,7 @@ if {[info exists ::env(MODE)]} {
   }
   set ::clock_tree_built 1
   read_sdc $project/constraints/$mode.sdc
-  write_sdc -no_timestamp $views/calvia_ppu_$mode.sdc
+  write_sdc -no_timestamp $views/$::env(VIEW_NAME)_$mode.sdc
 } else {
   # Parasitics.  The kit's rule file holds a single density model, so one
   # extraction serves every corner, and the TT and FF files are copies.

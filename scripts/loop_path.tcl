@@ -32,7 +32,7 @@ proc registers {pattern} {
 set cost_register [registers {u_walker.u_cost_input.*}]
 set issue_register [registers {u_walker.u_decision_buffer.*beat*}]
 
-set report $build/reports/loop_path.rpt
+set report $build/reports/loop_path_$::env(CORE_PERIOD).rpt
 report_checks -path_delay max -corner slow -from $cost_register -to $issue_register \
   -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report
 set paths [find_timing_paths -path_delay max -corner slow -from $cost_register -to $issue_register]
