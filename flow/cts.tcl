@@ -321,10 +321,177 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 set arrivals [lmap pin [all_registers -edge_triggered -clock core_clk -clock_pins] {clock_arrival $pin}]
 set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# Loop clock.  The cost input register, the decision buffer, the skip
+# registers and the level registers of the walker each sit behind a clock
+# gate of their own, and the builder hung the gates on different branches.
+# In F7 the cost register and the decision buffer shared only the first
+# 140 ps of their clock paths, so the 5% derates on the rest, about 270 ps
+# each, took 39 ps from the loop, and the two arrived 23 ps apart as well.
+# The walker's gates are therefore moved onto one BUFx12 of their own
+# beside them.  It is fed from the core_clk tree net whose arrival puts the
+# gated registers, on average, at the mean arrival of all registers, so
+# that the port registers among them stay near the mean.  Reconvergence
+# credit then covers the clock path down to that buffer.
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend nets {*}[tree_nets $output]
+    }
+  }
+  return $nets
+}
+
+set loop_gates {}
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  if {[string match u_walker.* [get_full_name $gate]]} { lappend loop_gates $gate }
+}
+if {![llength $loop_gates]} { error "no clock gate found in the walker" }
+set gate_x 0
+set gate_y 0
+set subtree_delays {}
+set loop_registers 0
+foreach gate $loop_gates {
+  set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  set registers [gated_registers [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]
+  set gate_arrival [clock_arrival $clock_pin]
+  foreach pin $registers {
+    lappend subtree_delays [expr {[clock_arrival $pin] - $gate_arrival}]
+  }
+  incr loop_registers [llength $registers]
+  lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
+  incr gate_x $x
+  incr gate_y $y
+}
+set gate_x [expr {$gate_x / [llength $loop_gates]}]
+set gate_y [expr {$gate_y / [llength $loop_gates]}]
+set subtree_delay [expr {[tcl::mathop::+ {*}$subtree_delays] / [llength $subtree_delays]}]
+
+# The loop buffer and the wire to the gates take about 35 ps at SS.  Feeds
+# more than 40 um away are left out, since their wire would set the slew.
+set loop_stage 35
+set feed_target [expr {$mean_arrival - $subtree_delay - $loop_stage}]
+set loop_feed ""
+set best 0
+foreach net [tree_nets [$block findNet core_clk]] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found x y
+  set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+  if {$distance > 40} continue
+  set arrival [clock_arrival [get_pins [[$driver getInst] getName]/Y]]
+  set cost [expr {abs($arrival - $feed_target) + 0.2 * $distance}]
+  if {$loop_feed eq "" || $cost < $best} {
+    set loop_feed $net
+    set best $cost
+    set feed_arrival $arrival
+  }
+}
+if {$loop_feed eq ""} { error "no core_clk tree net within 40 um of the walker's clock gates" }
+set loop_buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] clkbuf_loop_core_clk]
+set loop_net [odb::dbNet_create $block clknet_loop_core_clk]
+$loop_net setSigType CLOCK
+[$loop_buffer findITerm A] connect $loop_feed
+[$loop_buffer findITerm Y] connect $loop_net
+set old_nets {}
+foreach gate $loop_gates {
+  set pin [sta::sta_to_db_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]]
+  lappend old_nets [$pin getNet]
+  $pin disconnect
+  $pin connect $loop_net
+}
+$loop_buffer setLocation [expr {round($gate_x)}] [expr {round($gate_y)}]
+$loop_buffer setPlacementStatus PLACED
+
+# The walker's ungated registers (issue state, pending nodes, phase) join
+# the loop buffer as well, three BUFx12 stages below it as the gated ones
+# are below theirs (gate, gated root, gated leaf): two in series at their
+# centroid, then a leaf for each group of registers no wider than 40 um.
+set gated {}
+foreach gate $loop_gates {
+  foreach pin [gated_registers [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]] {
+    dict set gated [get_full_name $pin] 1
+  }
+}
+set ungated {}
+foreach pin [all_registers -edge_triggered -clock core_clk -clock_pins] {
+  set name [get_full_name $pin]
+  if {![string match u_walker.* $name] || [dict exists $gated $name]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  lappend ungated [list $iterm $x $y]
+}
+set register_x [expr {[tcl::mathop::+ {*}[lmap load $ungated {lindex $load 1}]] / [llength $ungated]}]
+set register_y [expr {[tcl::mathop::+ {*}[lmap load $ungated {lindex $load 2}]] / [llength $ungated]}]
+set register_net $loop_net
+foreach {stage x y} [list 0 $gate_x $gate_y 1 $register_x $register_y] {
+  set name clkbuf_loop_regs_$stage
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $register_net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set register_net $output
+}
+set index 0
+foreach group [split_groups $ungated] {
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+  set name clkbuf_loop_leaf_$index
+  set leaf [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] $name]
+  set leaf_net [odb::dbNet_create $block ${name}_net]
+  $leaf_net setSigType CLOCK
+  foreach load $group {
+    set iterm [lindex $load 0]
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  [$leaf findITerm A] connect $register_net
+  [$leaf findITerm Y] connect $leaf_net
+  $leaf setLocation [expr {round($centre_x)}] [expr {round($centre_y)}]
+  $leaf setPlacementStatus PLACED
+  incr index
+}
+puts "loop clock: [llength $ungated] ungated walker registers on $index leaves"
+
+# Buffers left without loads, such as the chain that fed only the decision
+# buffer's gates, are removed up to the first net that still has loads.
+set removed 0
+set old_nets [lsort -unique [lmap net $old_nets {$net getName}]]
+while {[llength $old_nets]} {
+  set net [$block findNet [lindex $old_nets 0]]
+  set old_nets [lrange $old_nets 1 end]
+  if {$net eq "NULL"} continue
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  set driver [$net getFirstOutput]
+  if {$loads || $driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set feed [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+  if {$feed ne "NULL"} { lappend old_nets [$feed getName] }
+}
+puts [format "loop clock: %d gates, %d registers, %.1f ps below the gates, fed from %s at %.1f ps (target %.1f), %d buffers removed" \
+  [llength $loop_gates] $loop_registers $subtree_delay [$loop_feed getName] $feed_arrival $feed_target $removed]
+
 # One BUFx12 stage of the tree, input to input, is about 27 ps at SS.
 set gate_stage 27
 set gate_buffers 0
 foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  if {$gate in $loop_gates} continue
   set registers [gated_registers [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]
   if {![llength $registers]} continue
   set gate_arrival [expr {[tcl::mathop::+ {*}[lmap pin $registers {clock_arrival $pin}]] / [llength $registers]}]
