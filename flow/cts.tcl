@@ -440,8 +440,30 @@ foreach {stage x y} [list 0 $gate_x $gate_y 1 $register_x $register_y] {
   $buffer setPlacementStatus PLACED
   set register_net $output
 }
-set index 0
+# A group wider than 40 um is split by split_groups.  One of more than 16
+# registers is then cut along its longer side into groups of 16 at most,
+# as the builder clusters its own sinks: in F8 two leaves drove 35
+# registers, over the design's fanout limit of 32.
+set leaf_groups {}
 foreach group [split_groups $ungated] {
+  set count [llength $group]
+  if {$count <= 16} {
+    lappend leaf_groups $group
+    continue
+  }
+  set xs [lmap load $group {lindex $load 1}]
+  set ys [lmap load $group {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $group]
+  set parts [expr {($count + 15) / 16}]
+  for {set part 0} {$part < $parts} {incr part} {
+    lappend leaf_groups [lrange $sorted [expr {$part * $count / $parts}] \
+      [expr {($part + 1) * $count / $parts - 1}]]
+  }
+}
+set index 0
+foreach group $leaf_groups {
   set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
   set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
   set name clkbuf_loop_leaf_$index
