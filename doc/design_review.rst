@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work. Each
 finding below came with a concrete failing case. The plan was fixed, and the
 specification (Calvia-PPU specification) carries each fix. A second reading
 of the plan added findings S1 to S3, which were also confirmed against the
-plan and fixed in the specification.
+plan and fixed in the specification. The plan for the 1,050 MHz grade on
+the same layout was reviewed the same way, against the released files and
+both sets of limits, and gave findings G1 to G5.
 
 The last column names the test, check or run that covers the finding. Runs
 of the top-level testbench are named by their plusargs (Calvia-PPU
@@ -163,3 +165,51 @@ testbench, Running), and the model's self-checks by their test names.
      - ``+test=reset_transfer`` (both resets in every core_clk cycle of a
        weight write) and ``+test=reset_wait`` (cfg resets at 55 positions
        against a write that waits on a core reset of 120 to 400 cycles)
+   * - G1
+     - At the 1,050 MHz grade the SDC sets the core scan ports at half the
+       core period, 476 ps, while a budget of 0.5 ns in the configuration
+       fails the sdc check.
+     - serious
+     - The functional-mode budget of ``scan_*`` is written as 50% of the
+       period (``input_pct`` and ``output_pct``), which follows the period at
+       both grades.
+     - the sdc check of the early run on the placed database under both
+       configurations (in CI), and of the sign-off runs
+   * - G2
+     - A clean release run of the 952 ps layout alone would find release
+       1.0's LEF and Liberty under ``views/``, so the view comparison fails.
+     - serious
+     - A candidate run builds the layout and its views are committed, then a
+       clean ``make signoff`` of exactly that commit is the release run.
+     - the ``rebuilt`` check of the release run under both configurations
+   * - G3
+     - A 1,050 MHz configuration that reused the 1.0 GHz design description
+       would run the bench, the gate-level runs and the power workload at
+       1.0 ns, and never at 5.25 core periods to a cfg_clk period.
+     - serious
+     - A design description at 0.952 ns for the faster grade, its bench in
+       CI, and the crossing window stated for a ratio that is not whole
+       (Calvia-PPU interface, Weight write cut by a cfg reset).
+     - the bench under the 1,050 MHz configuration (16 of 16 runs pass at
+       0.952 ns, ``+test=reset_wait`` and ``+test=reset_transfer`` among
+       them), in CI and at sign-off
+   * - G4
+     - The lock now holds the 1,050 MHz limits, which commit ``7daa54a``
+       lacks, so a sign-off run of that commit fails the lock check.
+     - minor
+     - The README says what a checkout of that commit reproduces (its layout
+       and views) and states a sign-off result only from a run.
+     - the README's release section
+   * - G5
+     - The loop's 62 ps between the derated launch (425.5 ps) and capture
+       (363.3 ps) is mostly derate: the nominal arrivals differ by 23 ps, so
+       rebalancing the branches alone leaves the loop near -23 ps at 952 ps,
+       and a later decision buffer would break the 5% limit on port
+       registers.
+     - serious
+     - The 46 ps are budgeted from the nominal arrivals, the reconvergence
+       credit and the unshared clock path, and the walker's clock gates and
+       registers get one clock buffer of their own, so that the credit
+       covers the clock path down to it.
+     - the trial timing at 952 ps (runs record of the speed grade), and the
+       loop-path and clocks checks at both grades

@@ -554,8 +554,12 @@ clocks, resets and scan take the south edge, with ``core_clk`` at 0.45 S.
 Clocks and timing budgets
 -------------------------
 
-``core_clk`` runs at 1.000 ns and ``cfg_clk`` at 5.000 ns, asynchronous to
-each other. In the scan shift mode both run at 10.000 ns. Every mode is
+The block comes in two speed grades on one layout: ``core_clk`` at
+1.000 ns (1.0 GHz) and at 0.952 ns (1,050 MHz). The layout is closed at
+0.952 ns and signed off at both periods, and the constraints take the
+period from ``CORE_PERIOD``. ``cfg_clk`` runs at 5.000 ns in both grades,
+asynchronous to ``core_clk``. In the scan shift mode both run at
+10.000 ns. Every mode is
 timed at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% early and
 late derates on cells and nets, 10% on the SRAMs, whose Liberty is typical
 only, 30 ps of setup and 10 ps of hold uncertainty, and an 80 ps limit on
@@ -608,7 +612,7 @@ are bounded to a period of their domain in the same way.
 The sibling-cost loop is the block's critical path: the cost register at the
 pin, the 32-bit subtract at each open level, the selection on the lower
 levels' prune outcomes and the next issue's select into the decision
-register, all in one 1.0 ns cycle at SS. Synthesis maps flops to LVT and
+register, all in one core cycle at SS, 952 ps at the faster grade. Synthesis maps flops to LVT and
 may use RVT and SLVT elsewhere. Repair may change any of them, so the SLVT
 share is counted on the placed design against the limit of 25% of all
 cells.
@@ -680,6 +684,24 @@ worst setup path ends at the decision buffer, one of the latest groups.
 On run F6's routed layout the skew at the registers is 76.1 ps at SS
 (341.3 to 417.4 ps), 59.1 ps at TT and 50.1 ps at FF.
 
+The walker's clock is built apart from the rest. The sibling-cost loop
+runs from the cost input register to the decision buffer and the walker's
+other registers, each behind a clock gate of its own, and the builder hangs
+those gates on different branches. In release 1.0 (run F7) the cost
+register and the decision buffer shared only the first 134 ps of their
+clock paths. The 5% derates on the remaining 272 and 249 ps and 23 ps of
+nominal skew cost the loop 45 ps after the reconvergence credit, about as
+much as the 48 ps that the faster grade takes from every path. After the
+tree is built, the walker's five clock gates are therefore moved onto one
+BUFx12 of their own beside them, and its 139 ungated registers onto leaves
+three BUFx12 stages below that buffer, as deep as the gated registers are
+below their gates. The buffer is fed from the ``core_clk`` tree net within
+40 um whose arrival puts the walker's registers at the mean arrival of all
+registers, so the port registers among them stay near the mean. The two
+registers of the loop then part only below the loop buffer, about 125 ps
+above their clock pins, and the credit covers the rest. No register group
+is clocked apart on purpose.
+
 The project's check ``scripts/clock_tree.tcl`` reads insertion delay, skew
 and the slew at every clock-tree pin in both modes at SS, TT and FF, against
 80 ps at SS and FF and 60 ps at TT. On F6's routed layout the worst pins
@@ -706,6 +728,20 @@ resized two cells. In F5 it met setup at SS (+5.9 ps) before the ECO, which
 added ten hold buffers. In F6 the routed extraction read +1.7 ps of setup,
 on the sibling-cost loop, and the ECO added two hold buffers. Sign-off read
 +1.7 ps of setup and +6.7 ps of hold.
+
+The 1,050 MHz grade takes 48 ps from every path in one core period.
+Release 1.0's layout, timed at 952 ps (run T1), missed by 46.3 ps on the
+loop and by up to 40 ps on the register port's crossing, the aggregation
+and the SRAM inputs. Its margin was reached in two steps. Synthesis and
+every repair now work to 952 ps, which the stock repair closes for every
+class but the loop at the same margins as before (+6.1 ps at global route
+in run Q6, against +7.1 ps at 1,000 ps in release 1.0). The loop needs its
+clock as well. Without derates it met by 22.9 ps at 952 ps in T1, but the
+derates on 520 ps of clock path that its two registers did not share took
+most of that. With the loop buffer (Clock tree) the credit covers all but
+about 170 ps of their clock paths. In candidate run F8 the loop met by
+20.7 ps at 952 ps on the routed layout, setup by 12.3 ps and hold by
+4.7 ps at sign-off, and at 1.0 GHz setup by 60.3 ps.
 
 Power grid
 ----------

@@ -258,8 +258,71 @@ the fix.
      -
      - 0 router violations; no judged DRC marker
      - 9,343 (final)
-
-Records: `release run <2026-12-26-release.rst>`_ (F7),
+   * - T1
+     - ``6ac5bd8`` (frozen)
+     - F7's placed, global-routed and final databases timed at 952 ps
+     - -27.6, -44.7, -46.3
+     - -1,769, -9,539, -3,518
+     -
+     -
+     -
+     -
+   * - Q6
+     - ``6ac5bd8`` (frozen)
+     - placement at 952 ps (flow of ``2f16897``)
+     - +20.2
+     - 0
+     - +0.1
+     - 0.195 (global placement)
+     - not run
+     - 9,166
+   * - Q6
+     - ``6ac5bd8`` (frozen)
+     - clock tree with the loop buffer
+     - +10.0
+     - 0
+     - +5.0
+     -
+     - not run
+     - 9,472
+   * - Q6
+     - ``6ac5bd8`` (frozen)
+     - global route
+     - +6.1
+     - 0
+     - +9.8
+     - no congestion report written
+     - not run
+     - 9,540
+   * - Q7
+     - ``6ac5bd8`` (frozen)
+     - global placement with a walker region: stopped (RSZ-2008, GPL-0305)
+     -
+     -
+     -
+     -
+     - not run
+     -
+   * - Q8
+     - ``6ac5bd8`` (frozen)
+     - placement with timing weights up to 4, stopped
+     - +19.9
+     - 0
+     - -0.0
+     -
+     - not run
+     -
+   * - F8
+     - ``6ac5bd8`` (frozen)
+     - routed, ECO, sign-off at both grades (make signoff of ``2f16897`` from Q6's global route): electrical and rebuilt failed
+     - +12.3 (952 ps), +60.3 (1,000 ps)
+     - 0
+     - +4.7
+     -
+     - 0 router violations; no judged DRC marker
+     - 9,396 (final)
+Records: `speed grade 1,050 MHz <2026-12-26-speed-grade.rst>`_ (T1, Q6 to Q8, F8),
+`release run <2026-12-26-release.rst>`_ (F7),
 `clock nets split in passes, and the release candidate
 <2026-12-26-release-candidate.rst>`_ (Q5, F6, F7),
 `closure on a clean run of the tip <2026-12-25-closure.rst>`_
