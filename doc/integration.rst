@@ -13,10 +13,10 @@ Outline and notch
 -----------------
 
 The die is a square of side 220.32 um without its northeast quarter
-(Calvia-PPU specification, Floorplan). The abstract of run F6 gives the
-square as its SIZE and obstructs only the L, as the same two rectangles on
-every layer that carries a shape of the block (M1 to M9 and the
-threshold-voltage implants):
+(Calvia-PPU specification, Floorplan). The abstract of run F8, byte for
+byte the same as that of run F6, gives the square as its SIZE and obstructs
+only the L, as the same two rectangles on every layer that carries a shape
+of the block (M1 to M9 and the threshold-voltage implants):
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +54,7 @@ Pins
 Every signal pin is 0.4 um deep at the die edge and as wide as its layer's
 minimum width. The pins of a group alternate between two layers. Signals
 inside the block use M1 to M7. The table is read from the abstract of run
-F6.
+F8.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,7 @@ Supplies
 --------
 
 VDD and VSS leave the block as its M9 straps, which are its supply pins,
-20 for each net in the abstract of run F6. They are 1.6 um wide, 10.8 um
+20 for each net in the abstract of run F8. They are 1.6 um wide, 10.8 um
 apart for each net, and the two nets alternate 5.4 um apart (the first VSS
 strap at x = 4.03 um, the first VDD strap at x = 9.43 um). The straps over
 the west half run from y = 2.15 um to 218.17 um, and those over the
@@ -127,11 +127,13 @@ onto the block's straps.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The sign-off run of F6 takes the power from the final netlist with its
+The sign-off runs of F8 take the power from the final netlist with its
 extracted parasitics at TT in the functional mode, on the activity of the
-testbench run ``+test=workload`` over its whole length (59.3 us, six CTUs
-with samples always valid and prompt costs, ``core_clk`` at 1.0 GHz and
-``cfg_clk`` at 200 MHz). Each of the seven SRAMs is taken as active, with
+testbench run ``+test=workload`` over its whole length (six CTUs with
+samples always valid and prompt costs, ``cfg_clk`` at 200 MHz). There is one
+run for each grade, with the sign-off configuration ``calvia_ppu``
+(``core_clk`` at 1.0 GHz, 59.3 us) and ``calvia_ppu_1050`` (``core_clk`` at
+1,050 MHz, 58.3 us). Each of the seven SRAMs is taken as active, with
 3 mW added to what its Liberty model gives. Glitches are not counted,
 because the activity comes from a simulation without cell delays. The IR
 drop is the static drop at that power, with each net fed at its 20 M9 pins
@@ -141,50 +143,86 @@ as an ideal supply, so the drop in the top's own grid comes on top of it.
    :header-rows: 1
 
    * - figure
-     - value
+     - 1.0 GHz (``calvia_ppu``)
+     - 1,050 MHz (``calvia_ppu_1050``)
      - run
    * - power, whole block (estimate)
-     - 47.6 mW
-     - F6
+     - 47.7 mW
+     - 48.9 mW
+     - F8
    * - the seven SRAMs (estimate)
      - 40.8 mW, of which 19.8 mW from the SRAM's Liberty model and
        21.0 mW as 3 mW for each
-     - F6
+     - 41.7 mW, of which 20.7 mW from the SRAM's Liberty model and
+       21.0 mW as 3 mW for each
+     - F8
    * - standard cells
-     - 6.8 mW, of which 3.2 mW in the clock network
-     - F6
+     - 6.9 mW, of which 3.2 mW in the clock network
+     - 7.2 mW, of which 3.4 mW in the clock network
+     - F8
    * - static IR drop on VDD (estimate)
-     - 0.45% of 0.70 V (3.12 mV)
-     - F6
+     - 0.44% of 0.70 V (3.07 mV)
+     - 0.46% of 0.70 V (3.22 mV)
+     - F8
    * - static IR drop on VSS (estimate)
-     - 0.52% of 0.70 V (3.66 mV)
-     - F6
+     - 0.44% of 0.70 V (3.07 mV)
+     - 0.46% of 0.70 V (3.22 mV)
+     - F8
 
 The SRAM has a typical-only Liberty model, and the 3 mW for each SRAM is
 an assumption, so the power and both drops are estimates. The block's limit
-on the drop is 3%. On both rails the worst point is the last clock buffer in
-front of SRAM ``u_s0b`` at the north edge, at x = 60.9 um and y = 217.4 um
-on VDD and 217.1 um on VSS. The Liberty timing models carry no power.
+on the drop is 3%. At both grades and on both rails the worst point is the
+last clock buffer in front of SRAM ``u_s0b`` at the north edge, at
+x = 60.9 um and y = 217.9 um on VDD and 217.6 um on VSS. The Liberty timing
+models carry no power.
 
 Clocks and resets
 -----------------
 
-``core_clk`` (1.000 ns) and ``cfg_clk`` (5.000 ns) are asynchronous, and
-each has its own tree inside the block (Calvia-PPU specification, Clock
-tree). In the shift mode both run at 10.000 ns. The Liberty model counts the
-tree into every arc. Setup and hold are referred to the clock pin, and
-clock-to-output includes the latency. Each clock pin also carries
-``min_clock_tree_path`` and ``max_clock_tree_path``, the earliest and latest
-arrival at the block's clock sinks. The port budgets below count from the
+The block is delivered in two speed grades with the same layout, views and
+pins. They differ only in the ``core_clk`` period that the top must
+deliver and may time the block against:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``core_clk``
+     - ``cfg_clk``
+     - shift mode, both clocks
+     - constraints
+   * - 1.0 GHz
+     - 1.000 ns
+     - 5.000 ns
+     - 10.000 ns
+     - ``calvia_ppu_func.sdc``, ``calvia_ppu_shift.sdc``
+   * - 1,050 MHz
+     - 0.952 ns
+     - 5.000 ns
+     - 10.000 ns
+     - ``calvia_ppu_1050_func.sdc``, ``calvia_ppu_1050_shift.sdc``
+
+``core_clk`` and ``cfg_clk`` are asynchronous, and each has its own tree
+inside the block (Calvia-PPU specification, Clock tree). The layout is
+closed at 0.952 ns, so the timing models serve both grades: their arcs
+do not depend on the period. The bounds between the clocks and on the
+``core_rst_n`` pin are one core period, and the functional-mode scan ports
+have half a core period each way, so these follow the grade in its
+constraints. The port budgets of the table below are the same at both
+grades, so the block keeps 48 ps less of each core cycle at 1,050 MHz.
+The Liberty model counts the tree into every arc. Setup and hold are
+referred to the clock pin, and clock-to-output includes the latency. Each
+clock pin also carries ``min_clock_tree_path`` and ``max_clock_tree_path``,
+the earliest and latest arrival at the block's clock sinks. The port budgets below count from the
 mean arrival at the block's registers, so the top delivers each clock to the
 block's pin about that much ahead of the clock of its own registers next to
 the block.
 
-The figures below come from run F6 (routed, extracted). The mean arrival at
+The figures below come from run F8 (routed, extracted). The mean arrival at
 the registers is counted from the clock pin, as each timing model's session
-prints it. The tree path is the rising edge of the models'
-``min_clock_tree_path`` and ``max_clock_tree_path``, which count the SRAM
-clock pins too.
+prints it. The tree path is the rising edge of ``min_clock_tree_path`` and
+``max_clock_tree_path`` in F8's models, which count the SRAM clock pins
+too.
 
 .. list-table::
    :header-rows: 1
@@ -195,32 +233,32 @@ clock pins too.
      - tree path, min to max (ps)
    * - ``core_clk``
      - SS
-     - 363.1
-     - 233 to 415
+     - 368.3
+     - 239 to 418
    * - ``core_clk``
      - TT
-     - 273.1
-     - 177 to 314
+     - 277.2
+     - 183 to 312
    * - ``core_clk``
      - FF
-     - 222.2
-     - 145 to 257
+     - 225.5
+     - 151 to 253
    * - ``cfg_clk``
      - SS
-     - 117.5
-     - 109 to 130
+     - 94.5
+     - 87 to 103
    * - ``cfg_clk``
      - TT
-     - 89.4
-     - 82 to 100
+     - 72.4
+     - 66 to 79
    * - ``cfg_clk``
      - FF
-     - 73.9
-     - 66 to 83
+     - 60.1
+     - 54 to 66
 
 The block's own clock check (``scripts/clock_tree.tcl``) reads 4 to 9 ps
 more for the mean, because it keeps the BUFx2 driver that the block's
-constraints put on each clock port (372.4 ps for ``core_clk`` at SS in F6).
+constraints put on each clock port (377.5 ps for ``core_clk`` at SS in F8).
 The earliest sinks of ``core_clk`` are SRAM clock pins, so its minimum tree
 path rests partly on the SRAM's typical-only model and is an estimate.
 
@@ -303,7 +341,7 @@ functional mode the top holds ``scan_en`` and ``scan_mode`` low, and in the
 shift mode it holds both high. ``scan_mode`` also routes both reset pins
 past their synchronizers.
 
-The chains of run F6 are listed below from its chain report. In F6,
+The chains of run F8 are listed below from its chain report. In F8,
 ``make scan-shift`` shifted through every chain of the final netlist with
 these lengths and polarities.
 
@@ -330,7 +368,7 @@ these lengths and polarities.
 The 16 chains hold 8,508 flops.
 
 The timing model is written with ``scan_en`` free, as in the block's flow, so
-that it has the arcs of both modes. In the models of run F6, ``scan_en``
+that it has the arcs of both modes. In the models of run F8, ``scan_en``
 and ``scan_in`` have setup and hold to their clocks and ``scan_out`` a
 clock-to-output arc. ``scan_mode`` is held low in the model and has no arc.
 
@@ -338,11 +376,11 @@ Views
 -----
 
 Every view is built from the final database (``6_final.odb``) by ``make
-views``, and ``make signoff`` runs ``make views`` before its sign-off run.
-Every view in the table comes from run F6. Its abstract is byte-identical
-to those of runs F4 and F5. The release run F7, a clean ``make signoff`` of
-the release commit, rebuilt the final database and every committed view
-byte for byte, so the figures in this note hold for F7 as well.
+views``, and ``make signoff`` runs ``make views`` before its two sign-off
+runs, one for each grade. Every view in the table comes from run F8. Its
+abstract is byte-identical to the committed one, which is that of runs F4
+to F6. The release run F7, a clean ``make signoff`` of the release commit,
+rebuilt F6's final database and every committed view byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -357,55 +395,67 @@ byte for byte, so the figures in this note hold for F7 as well.
      - ``6_final.gds``
      - ``make views`` (also ``make gds``)
      - all
-     - F6
+     - F8
      - no
    * - abstract, notch free
      - ``calvia_ppu.lef``
      - ``make views``
      - all
-     - F6
-     - ``views/calvia_ppu.lef``
+     - F8
+     - ``views/calvia_ppu.lef``, byte-identical
    * - timing model
      - ``calvia_ppu_ss.lib``
      - ``make views``
      - SS, func with ``scan_en`` free
-     - F6
-     - ``views/calvia_ppu_ss.lib``
+     - F8
+     - no, ``views/calvia_ppu_ss.lib`` is F6's
    * - timing model
      - ``calvia_ppu_tt.lib``
      - ``make views``
      - TT, func with ``scan_en`` free
-     - F6
-     - ``views/calvia_ppu_tt.lib``
+     - F8
+     - no, ``views/calvia_ppu_tt.lib`` is F6's
    * - timing model
      - ``calvia_ppu_ff.lib``
      - ``make views``
      - FF, func with ``scan_en`` free
-     - F6
-     - ``views/calvia_ppu_ff.lib``
+     - F8
+     - no, ``views/calvia_ppu_ff.lib`` is F6's
    * - netlist without taps, fill and decap
      - ``calvia_ppu.v``
      - ``make views``
      - all
-     - F6
+     - F8
      - no
    * - extracted parasitics
      - ``calvia_ppu_ss.spef``, ``calvia_ppu_tt.spef``, ``calvia_ppu_ff.spef``
      - ``make views``
      - SS, TT and FF
-     - F6
+     - F8
      - no
    * - constraints
      - ``calvia_ppu_func.sdc``
      - ``make views``
-     - func
-     - F6
+     - func, 1.0 GHz
+     - F8
      - no
    * - constraints
      - ``calvia_ppu_shift.sdc``
      - ``make views``
-     - shift
-     - F6
+     - shift, 1.0 GHz
+     - F8
+     - no
+   * - constraints
+     - ``calvia_ppu_1050_func.sdc``
+     - ``make views``
+     - func, 1,050 MHz
+     - F8
+     - no
+   * - constraints
+     - ``calvia_ppu_1050_shift.sdc``
+     - ``make views``
+     - shift, 1,050 MHz
+     - F8
      - no
 
 ``make views`` first writes ``build/calvia_ppu/6_final.gds``, the same file
@@ -419,19 +469,24 @@ sessions:
 - ``flow/views_abstract.tcl`` writes the abstract.
 - ``flow/views_extract.tcl`` extracts the parasitics and then writes the
   netlist.
-- ``flow/views_extract.tcl`` with ``MODE`` set to ``func`` or ``shift``
-  reads the SPEF and that mode's constraints, and writes the constraints
-  back as OpenSTA holds them. Each mode has a session of its own, because
-  OpenSTA holds one mode at a time.
+- ``flow/views_extract.tcl`` with ``MODE`` set to ``func`` or ``shift`` and
+  ``CORE_PERIOD`` to ``1000`` or ``952`` reads the SPEF and that mode's
+  constraints at that core period, and writes the constraints back as
+  OpenSTA holds them, named after the grade (``VIEW_NAME``). Each mode and
+  grade has a session of its own, because OpenSTA holds one mode at a time.
 - ``flow/views_timing.tcl`` with ``CORNERS`` set to ``slow``, ``typical``
   or ``fast`` writes that corner's timing model from its SPEF.
 
 The constraints and the timing models wait for the extraction, since both
 read its SPEF. The abstract and the three timing models are committed under
-``views/``, so that the top can be built without the block's flow, and the
-sign-off run fails when they differ from the ones just built. The sign-off
-run of F6 failed on that comparison alone, because the timing models then
-committed were F5's. The committed models are now F6's.
+``views/``, so that the top can be built without the block's flow, and each
+sign-off run fails when they differ from the ones just built. The committed
+timing models are still F6's, and F8's models differ from them, so both
+sign-off runs of F8 fail on that comparison. The tree paths in the section
+on clocks are read from F8's models in its build, not from the committed
+ones. Both runs also fail the electrical check, on the fanout of the leaf
+buffers ``clkbuf_loop_leaf_5`` and ``clkbuf_loop_leaf_10`` of the walker's
+clock (35, at most 32).
 
 The netlist leaves out the cells without a signal pin, since it serves flat
 timing and gate-level simulation of the top. The SDC files name the
