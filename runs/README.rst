@@ -314,13 +314,15 @@ the fix.
      -
    * - F8
      - ``6ac5bd8`` (frozen)
-     - routed, ECO, sign-off at both grades (make signoff of ``2f16897`` from Q6's global route): electrical and rebuilt failed
+     - routed, ECO, sign-off at both grades (make signoff of ``2f16897``
+       from Q6's global route); electrical and rebuilt failed
      - +12.3 (952 ps), +60.3 (1,000 ps)
      - 0
      - +4.7
      -
      - 0 router violations; no judged DRC marker
      - 9,396 (final)
+
 Records: `speed grade 1,050 MHz <2026-12-26-speed-grade.rst>`_ (T1, Q6 to Q8, F8),
 `release run <2026-12-26-release.rst>`_ (F7),
 `clock nets split in passes, and the release candidate
