@@ -7,6 +7,26 @@ at both periods. The functional constraints take the period from
 ``CORE_PERIOD``, so the bounds between the clocks, the reset pins and the
 functional-mode scan ports follow it. Every flow stage reads them at 952.
 
+Bench at 952 ps
+---------------
+
+``signoff run signoff/calvia_ppu_1050.toml --only lock,design,bench`` from
+a clean clone of commit ``53377c8`` with an empty HOME passed all 16 runs
+of the locked bench at a core period of 0.952 ns::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 9 s
+    PASS  bench        16 of 16 items passed, 64 s
+    figures: bench_ctu_cycles=2048 bench_cost_latency=2
+
+A cfg_clk period is then 5.25 core periods, so the cfg phase moves by a
+quarter of a core period at each cfg_clk edge. The ``reset_wait`` log
+reads ``55 reset positions`` and ``cut writes taken before the core
+release: 37 to be dropped, 11 to be performed, 3 inside the window``, each
+checked against the window of the interface description, and
+``reset_transfer`` passed at 1,208 reset positions. The window is stated
+in clock edges and holds at this ratio.
+
 Trial at 952 ps on release 1.0 (T1)
 -----------------------------------
 
