@@ -274,6 +274,51 @@ leaves of 13 registers spread along the cost pins. Endpoints within 30 ps
 of the limit at 952 ps: 24, the worst +12.3 ps (``next_node_q`` to
 ``next_mask_q`` in the walker).
 
+Every class of T1 on F8's final database at 952 ps, worst endpoint (ps).
+The classes that T1 found missing because the flow had closed them to
+1,000 ps were closed by the flow's own synthesis and repair at 952 ps, at
+the cause of their miss; only the loop needed more than that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - F7 at 952 ps (T1)
+     - F8 at 952 ps
+     - worst path in F8
+   * - loop
+     - -46.3
+     - +12.3
+     - ``u_walker.next_node_q[1]`` to ``u_walker.next_mask_q[5]``
+   * - register read
+     - +2.1
+     - over +30
+     -
+   * - crossings
+     - -40.3
+     - +16.6
+     - ``u_cfg_port.req_addr[7]`` to ``u_regbank.rdata_hold[9]``
+   * - SRAM
+     - -4.4
+     - +27.4
+     - ``u_walker.u_decision_buffer.out_valid_q`` to ``u_s0b.u_ram/addr_in[4]``
+   * - network
+     - -10.9
+     - +26.4
+     - ``u_network.g_group[3].u_group.group_sum[2]`` to ``u_network.output_sum[21]``
+   * - ports
+     - -4.1
+     - over +30
+     -
+   * - aggregation
+     - -27.2
+     - +12.5
+     - ``u_aggregate.gradient16[2]`` to ``u_aggregate.difference[22]``
+   * - feature lanes
+     - -12.1
+     - over +30
+     -
+
 F8 failed two checks under both configurations:
 
 * ``electrical``: two leaves of the loop clock, ``clkbuf_loop_leaf_5`` and
