@@ -274,6 +274,13 @@ leaves of 13 registers spread along the cost pins. Endpoints within 30 ps
 of the limit at 952 ps: 24, the worst +12.3 ps (``next_node_q`` to
 ``next_mask_q`` in the walker).
 
+A shallower tree was not tried. With the loop buffer the loop's two
+registers share 273 ps of their clock paths, and the derate on the 169 ps
+that they do not share costs about 8 ps. The larger part of what the clock
+still costs the loop is the 27.8 ps of nominal skew between the gated trees
+below the gates, which a shallower trunk would not change. Insertion at SS
+runs from 328.6 to 419.7 ps in F8 (scripts/clock_tree.tcl).
+
 Every class of T1 on F8's final database at 952 ps, worst endpoint (ps).
 The classes that T1 found missing because the flow had closed them to
 1,000 ps were closed by the flow's own synthesis and repair at 952 ps, at
