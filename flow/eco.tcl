@@ -110,8 +110,34 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
   if {[info exists ::env(DETAIL_ROUTE_END_ITERATION)]} {
     set end_iter $::env(DETAIL_ROUTE_END_ITERATION)
   }
-  detailed_route -droute_end_iter $end_iter \
-    -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+  # The router can stop with DRT-1231 on a pin that has no access point
+  # beside a new cell, on a net that was not taken up: in F9 the scan
+  # enable pin of u_walker.u_levels.level_node[14] ten minutes in.  The
+  # nets on the pins that it names, read from this stage's log, lose their
+  # wires too, and the route runs again.
+  set log $build/logs/[expr {[info exists ::env(LOG_NAME)] ? $::env(LOG_NAME) : "eco"}].log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -droute_end_iter $end_iter \
+        -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1} message]} break
+    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+      error "ECO route failed: $message"
+    }
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    set cleared 0
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} { error "ECO route: no instance for $pin" }
+      set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    if {!$cleared} { error "ECO route: DRT-1231 named no routed net" }
+    puts "ECO: route attempt $attempt stopped on a pin without access, $cleared nets taken up"
+  }
   check_antennas -report_file $reports/eco_antennas.rpt
 }
 
