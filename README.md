@@ -30,8 +30,12 @@ hold at both grades and passed every project check, but both sign-off runs
 failed `electrical` (two clock leaves of the walker drove 35 registers
 against the fanout limit of 32) and `rebuilt` (its views are not yet the
 committed ones, as review finding G2 expects). Commit `2c569d9` caps those
-leaves at 16 registers. Candidate run F9 of that commit was still running
-at this commit, and no release run of release 1.1 has been made.
+leaves at 16 registers. Candidate run F9 of that commit stopped in its
+ECO's route with DRT-1231 (a scan enable pin without access point), and
+commit `7afaccf` lets the ECO route again after taking up the nets on the
+pins that the router names. F9, continued with `7afaccf` from its routed
+database, was still in its ECO at this commit. Its views are not
+committed, and no release run of release 1.1 has been made.
 
 ## RTL freeze
 
@@ -260,9 +264,10 @@ each grade (`calvia_ppu_func.sdc`, `calvia_ppu_shift.sdc`,
 
 - Release 1.1 is not signed off. Candidate F8 failed `electrical` on two
   clock leaves of the walker (35 registers each against 32) under both
-  configurations, fixed in commit `2c569d9`; candidate F9 of that commit,
-  the commit of its views, and the clean release run with `make release`
-  are still to come.
+  configurations, fixed in commit `2c569d9`. Candidate F9 (with the ECO
+  route retry of `7afaccf`) had not ended at this commit; the commit of its
+  views, and the clean release run with `make release`, are still to
+  come.
 - The loop's two registers are still 27.8 ps apart nominally in F8: the
   cost input register's gated tree below its gate takes 98.5 ps and the
   decision buffer's 70.7 ps. The walker's level registers spread over
