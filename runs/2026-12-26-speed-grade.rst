@@ -336,3 +336,20 @@ F8 failed two checks under both configurations:
   side.
 * ``rebuilt``: the Liberty views differ from release 1.0's, as expected for
   a new layout (review finding G2). The LEF abstract is byte-identical.
+
+Candidate run F9, not committed
+-------------------------------
+
+F9 is ``make signoff`` of commit ``2c569d9`` on a copy of Q6's placed
+database, with the walker's register leaves of 16 registers at most (17
+leaves). Global route read +2.9 ps of setup at SS, and the routed
+extraction +15.9 ps of setup and +0.8 ps of hold at FF. The ECO's route
+first stopped with ``[ERROR DRT-1231] Pin
+u_walker.u_levels.level_node\[14\]$_SDFFE_PP0P_/SE does not have access
+point``. With commit ``7afaccf`` the ECO took up that net and routed again,
+and passed the point of failure, but the route ended after its 20 passes
+with 7 shorts on M2 and M3 (``reports/eco_drc.rpt``), four of them between
+``cost_value`` nets beside the cost pins at x = 107.6 um. The final
+database reads setup +15.9 ps at SS and hold +4.5 ps at FF by the flow's
+extraction. Because its routing is not clean, F9's views are not
+committed, and its sign-off runs were not awaited.

@@ -34,8 +34,9 @@ leaves at 16 registers. Candidate run F9 of that commit stopped in its
 ECO's route with DRT-1231 (a scan enable pin without access point), and
 commit `7afaccf` lets the ECO route again after taking up the nets on the
 pins that the router names. F9, continued with `7afaccf` from its routed
-database, was still in its ECO at this commit. Its views are not
-committed, and no release run of release 1.1 has been made.
+database, passed that point, but its ECO route ended after 20 passes with
+7 shorts, four between `cost_value` nets beside the cost pins. Its views
+are not committed, and no release run of release 1.1 has been made.
 
 ## RTL freeze
 
@@ -264,10 +265,10 @@ each grade (`calvia_ppu_func.sdc`, `calvia_ppu_shift.sdc`,
 
 - Release 1.1 is not signed off. Candidate F8 failed `electrical` on two
   clock leaves of the walker (35 registers each against 32) under both
-  configurations, fixed in commit `2c569d9`. Candidate F9 (with the ECO
-  route retry of `7afaccf`) had not ended at this commit; the commit of its
-  views, and the clean release run with `make release`, are still to
-  come.
+  configurations, fixed in commit `2c569d9`. Candidate F9's ECO route
+  (with the retry of `7afaccf`) ended with 7 shorts, so its views are not
+  committed. A clean candidate, the commit of its views, and the clean
+  release run with `make release` are still to come.
 - The loop's two registers are still 27.8 ps apart nominally in F8: the
   cost input register's gated tree below its gate takes 98.5 ps and the
   decision buffer's 70.7 ps. The walker's level registers spread over
