@@ -26,7 +26,8 @@ module ppu_cfg_port (
 
   logic done_sync;
   logic ack_q;
-  logic start;
+  logic busy;
+  logic capture;
   logic answer;
 
   // Done synchronizer, not reset
@@ -38,13 +39,27 @@ module ppu_cfg_port (
 
   // A new request waits until the core has dropped done for the last one,
   // which also covers a request cut short by a cfg reset.
-  assign start  = !rst && reg_req && !req_level && !ack_q && !done_sync;
-  assign answer = req_level && done_sync && !ack_q;
+  assign capture = !rst && reg_req && !busy && !ack_q && !done_sync;
+  assign answer  = req_level && done_sync && !ack_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      busy <= 1'b0;
+    end else if (capture) begin
+      busy <= 1'b1;
+    end else if (ack_q && !reg_req) begin
+      busy <= 1'b0;
+    end
+  end
+
+  // Request level
+  // live falls with cfg_rst_n, while rst follows two edges later. Only the
+  // level is qualified with live, so no request is taken after the fall,
+  // and the held registers still load on capture alone, never in part.
+  always_ff @(posedge clk) begin
+    if (rst) begin
       req_level <= 1'b0;
-    end else if (start) begin
+    end else if (capture && live) begin
       req_level <= 1'b1;
     end else if (ack_q && !reg_req) begin
       req_level <= 1'b0;
@@ -73,7 +88,7 @@ module ppu_cfg_port (
   // These keep their value through a cfg reset, because the core may still
   // be performing the access that they describe.
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (capture) begin
       req_we    <= reg_we;
       req_addr  <= reg_addr;
       req_wdata <= reg_wdata;

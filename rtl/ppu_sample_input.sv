@@ -2,8 +2,11 @@
 // Every smp_ pin lands in a flop, and a CTU is framed by counting the beats
 // taken, so smp_first only feeds the FRAMING check. smp_ready is a flop too,
 // so it is decided a cycle ahead without knowing whether the beat offered now
-// is taken. We lower it only where the next beat could be beat 0 of a CTU
-// that the sequencer has not accepted, which leaves no bubble inside a CTU.
+// is taken. We lower it where the next beat could be beat 0 of a CTU that the
+// sequencer has not accepted. Deciding a cycle ahead also lowers it for one
+// cycle before beat 1 when the block is disabled as beat 0 is taken, and
+// before beat 2047 while the source pauses there and the next CTU cannot be
+// taken.
 module ppu_sample_input #(
   parameter int LANES = 8
 ) (
