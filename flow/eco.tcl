@@ -104,39 +104,72 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
   filler_placement $fill_masters
   check_placement
   global_connect
-  # The router stops after 20 passes at most, so that a route that does
-  # not converge still reaches sign-off, where its violations are judged.
+  # Each router session stops after 20 passes at most, so that a route
+  # that does not converge still reaches sign-off, where its violations
+  # are judged.
   set end_iter 20
   if {[info exists ::env(DETAIL_ROUTE_END_ITERATION)]} {
     set end_iter $::env(DETAIL_ROUTE_END_ITERATION)
   }
+
   # The router can stop with DRT-1231 on a pin that has no access point
-  # beside a new cell, on a net that was not taken up: in F9 the scan
-  # enable pin of u_walker.u_levels.level_node[14] ten minutes in.  The
-  # nets on the pins that it names, read from this stage's log, lose their
-  # wires too, and the route runs again.
+  # beside a new cell, on a net that was not taken up (F9: the scan enable
+  # pin of u_walker.u_levels.level_node[14], ten minutes in), or end its
+  # passes with a few violations left (F9: seven shorts beside the cost
+  # pins).  The nets on the pins named in this stage's log, or named in
+  # the router's report, lose their wires, and a new session routes them
+  # again, up to three sessions in all.
   set log $build/logs/[expr {[info exists ::env(LOG_NAME)] ? $::env(LOG_NAME) : "eco"}].log
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -droute_end_iter $end_iter \
-        -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1} message]} break
-    if {$attempt == 3 || ![string match *DRT-1231* $message]} {
-      error "ECO route failed: $message"
-    }
-    set stream [open $log]
-    set text [read $stream]
-    close $stream
-    set cleared 0
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} { error "ECO route: no instance for $pin" }
-      set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+    set names {}
+    set stopped [catch {detailed_route -droute_end_iter $end_iter \
+        -output_drc $reports/eco_drc.rpt -drc_report_iter_step 10 -verbose 1} message]
+    if {$stopped} {
+      if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+        error "ECO route failed: $message"
+      }
+      set stream [open $log]
+      set text [read $stream]
+      close $stream
+      foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} { error "ECO route: no instance for $pin" }
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        if {$net ne "NULL"} { lappend names [$net getName] }
+      }
+      puts "ECO: route session $attempt stopped on a pin without access"
+    } else {
+      # Report lines read "srcs: net:NAME net:NAME", names escaped as in
+      # the database, so they are split on spaces, not as Tcl lists.
+      set stream [open $reports/eco_drc.rpt]
+      set text [read $stream]
+      close $stream
+      set violations [regexp -all {violation type:} $text]
+      puts "ECO: route session $attempt left $violations violations"
+      if {$violations == 0 || $attempt == 3} break
+      foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        foreach source [regexp -all -inline {\S+} $sources] {
+          if {[regexp {^net:(.+)$} $source -> name]} { lappend names $name }
+        }
       }
     }
-    if {!$cleared} { error "ECO route: DRT-1231 named no routed net" }
-    puts "ECO: route attempt $attempt stopped on a pin without access, $cleared nets taken up"
+
+    set cleared {}
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "ECO route: no net $name" }
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set cleared $name 1
+      }
+    }
+    if {![dict size $cleared]} {
+      if {$stopped} { error "ECO route: DRT-1231 named no routed signal net" }
+      puts "ECO: the violations name no signal net and stay for sign-off"
+      break
+    }
+    puts "ECO: [dict size $cleared] nets taken up for session [expr {$attempt + 1}]"
   }
   check_antennas -report_file $reports/eco_antennas.rpt
 }
