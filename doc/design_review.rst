@@ -53,8 +53,10 @@ testbench, Running), and the model's self-checks by their test names.
        while the cfg side has already sampled done, so the port acknowledges
        zeros, or repeats the read, depending on phase.
      - serious
-     - The core side of the handshake is not cleared by the core reset; done
-       never rises during it; an unanswered access is performed afterwards.
+     - The core side of the handshake is not cleared by the core reset. The
+       core works on for two core_clk edges after the assertion, done does
+       not rise later in the reset, and an access not performed by then is
+       performed after it.
      - ``+test=reset_transfer`` (each reset and both asserted in every
        core_clk cycle of a weight read and a weight write, at two cfg_clk
        phases)

@@ -279,7 +279,9 @@ them at any time relative to the clocks (Calvia-PPU specification, Resets):
      - 4 cfg_clk cycles
      - ``reg_ack``
 
-Both clocks must run while a reset is asserted. The outputs in the table are
+Both clocks must run while a reset is asserted. Outside a reset, ``cfg_clk``
+may stop between register accesses, and ``core_clk`` while STATUS.IDLE is 1
+and no register access is in progress. The outputs in the table are
 low from the assertion until the domain's synchronous reset has ended. In
 scan mode the reset pins act directly, past their synchronizers. The timing
 model gives each reset pin a setup arc to its own clock, from the block's

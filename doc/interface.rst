@@ -87,7 +87,8 @@ Ports
      - out
      - 6
      - core_clk
-     - options to evaluate: NS, QT, BH, BV, TH, TV in bits 0 to 5
+     - the node's mask, NS, QT, BH, BV, TH, TV in bits 0 to 5. A node that
+       descends keeps QT, and its cost leaves the quad split out.
    * - ``dec_data``
      - out
      - 32
@@ -172,11 +173,16 @@ Sample input
 ------------
 
 A beat transfers at a rising edge of ``core_clk`` with ``smp_valid`` and
-``smp_ready`` high. ``smp_ready`` is low during reset, while the block is
-disabled between CTUs, and while the next S0 set is still being read by the
-aggregation stage. A CTU whose first beat was taken is always taken whole,
-even if the block is disabled meanwhile. ``smp_first`` on any beat but beat 0,
-or missing on beat 0, sets the FRAMING error bit and changes nothing else.
+``smp_ready`` high. ``smp_ready`` is high except during reset, while the
+block is disabled between CTUs, and until the aggregation stage has finished
+reading the S0 set that the next CTU will fill. Because it is decided a cycle
+ahead, it is also low for one cycle before beat 1 when the block is disabled
+as beat 0 is taken. When the next CTU cannot be taken and the source pauses
+where beat 2047 is due, it is low in the cycle after the first cycle of the
+pause, and over a longer pause it is low every other cycle. A CTU whose
+first beat was taken is always taken whole, even if the block is disabled
+meanwhile. ``smp_first`` on any beat but beat 0, or missing on beat 0, sets
+the FRAMING error bit and changes nothing else.
 
 Decision output
 ---------------
@@ -190,11 +196,13 @@ Cost return
 -----------
 
 A cost transfers at a rising edge with ``cost_valid`` and ``cost_ready``
-high. ``cost_ready`` is high whenever the core is out of reset. Costs must
-come in issue order, one for each issue, pruned nodes included. A cost whose
-``cost_node`` differs from the oldest outstanding issue is taken as that
-issue's cost and sets the COST_NODE error bit. A cost with no issue
-outstanding is dropped and sets COST_UNEXPECTED.
+high. ``cost_ready`` is high from core_clk edge 5 after ``core_rst_n``
+rises (edge 6 if the reset synchronizer resolves the release a cycle late)
+until the next core reset. Costs must come in issue order, one for each
+issue, pruned nodes included. A cost whose ``cost_node`` differs from the
+oldest outstanding issue is taken as that issue's cost and sets the
+COST_NODE error bit. A cost with no issue outstanding is dropped and sets
+COST_UNEXPECTED.
 
 Register port
 -------------
@@ -205,12 +213,18 @@ read), the requester drops ``reg_req`` and the block drops ``reg_ack``.
 ``reg_ack`` falls only once the core has seen the request end, so a new
 request may follow as soon as ``reg_ack`` is low.
 
+The front end takes a request at the first cfg_clk edge at which ``reg_req``
+is high and ``reg_ack`` is low. From the fall of ``cfg_rst_n`` until the end
+of its synchronous reset it takes no request. A request that is high when
+that reset ends is taken at the first cfg_clk edge after it.
+
 Registers
 ~~~~~~~~~
 
 Addresses count 32-bit words. Registers marked *idle* can be read or written
 only while CTRL.ENABLE is 0 and STATUS.IDLE is 1. Unused bits read zero.
-Addresses not listed read zero and ignore writes without an error.
+Writes to STATUS and CTU_COUNT are ignored without an error, and so are
+writes to addresses not listed, which read zero.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +243,9 @@ Addresses not listed read zero and ignore writes without an error.
      - STATUS
      - read only, any time
      - 1
-     - 0: IDLE, no CTU in any stage and no beat of a CTU taken
+     - 0: IDLE, no CTU in any stage and no beat of a CTU taken. IDLE can be
+       1 while up to three costs of a pruned root's subtree are still owed,
+       and they are dropped as they arrive.
    * - 0x002
      - ERROR
      - read, write 1 to clear, any time
@@ -249,7 +265,8 @@ Addresses not listed read zero and ignore writes without an error.
      - READBACK_SELECT
      - read/write, idle
      - 0
-     - 2:0: S0A, S0B, S1A, S1B, S2A, S2B for 0 to 5, nothing for 6 and 7
+     - 2:0: S0A, S0B, S1A, S1B, S2A, S2B for 0 to 5, nothing for 6 and 7,
+       where the window reads zero
    * - 0x008 + c
      - ALLOWED[c], c = 0..7
      - read/write, idle
@@ -273,7 +290,8 @@ Addresses not listed read zero and ignore writes without an error.
 
 Set ``A`` holds even CTUs counted from the last core reset, set ``B`` odd
 ones. The readback window shows the pyramid SRAMs as the last CTUs left them,
-which is for debug and test only. A write to it is ignored without an error.
+which is for debug and test only. A write to it while the block is disabled
+and idle is ignored without an error.
 
 Colliding requests
 ------------------
@@ -291,7 +309,8 @@ Colliding requests
    * - ERROR write while a stage sets a bit in the same cycle
      - the new error bit is set; clearing acts only on bits already set
    * - cost for a node inside a pruned subtree
-     - accepted and dropped, no error
+     - accepted and dropped. COST_NODE is checked as for any cost, and no
+       other error is set.
    * - ``smp_first`` misplaced
      - FRAMING set, framing by beat count unchanged
    * - ``dec_ready`` low
@@ -300,8 +319,10 @@ Colliding requests
    * - ``cost_valid`` low
      - the walker stops once four issues are outstanding
    * - ``core_rst_n`` during a register access
-     - an answered access stays answered with its data; an unanswered one is
-       performed after the reset
+     - an answered access stays answered with its data. The core works on
+       for two core_clk edges after the fall and answers an access that it
+       completes there, but a configuration write completed there is then
+       cleared by the reset. Any other access is performed after the reset.
    * - ``cfg_rst_n`` during a register access
      - ``reg_ack`` falls; the access is performed once or not at all, as the
        next section gives for a weight write; held address and data do not
@@ -311,7 +332,8 @@ Colliding requests
    * - ``core_rst_n`` in mid-traffic
      - CTUs in flight and outstanding issues are lost; ``smp_ready``,
        ``cost_ready`` and ``dec_valid`` fall at the assertion and stay low until
-       the synchronous reset ends
+       the synchronous reset ends. The RDO engine must not return costs for
+       issues lost in the reset. Resetting it with the block ensures this.
 
 Weight write cut by a cfg reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,11 +354,9 @@ core's request synchronizer held the request during the reset. A new
 request that repeats it after the cfg reset is an access of its own.
 
 The rule below holds for a write that the front end took before
-``core_rst_n`` rose. The front end takes a request at the first cfg_clk
-edge at which ``reg_req`` is high and ``reg_ack`` is low, while it is out of
-reset. We number the core_clk rising edges after the rise of ``core_rst_n``
-from 1, and the cfg_clk rising edges after the fall of ``cfg_rst_n`` in the
-same way.
+``core_rst_n`` rose. We number the core_clk rising edges after the rise of
+``core_rst_n`` from 1, and the cfg_clk rising edges after the fall of
+``cfg_rst_n`` in the same way.
 
 .. list-table::
    :header-rows: 1

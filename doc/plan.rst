@@ -186,6 +186,7 @@ the parts' SSQ add up to the node's, every split error fits 34 bits.
 
 Node ``n`` takes S2 words ``3n`` (SSE in 33:0, BH in 67:34, BV in 101:68),
 ``3n+1`` (TH in 33:0, TV in 67:34) and ``3n+2`` (the INT8 vector below).
+Other bits are zero.
 
 For example, a 16x16 node whose top two blocks are flat at 100 and whose
 bottom two are flat at 300 has SUM 51,200, SSQ 12,800,000 and SSE 2,560,000.
@@ -296,9 +297,9 @@ sibling follows, or the next sibling of the nearest ancestor that has one.
 
 The RDO engine returns one cost per issue, in issue order: the best cost over
 the options in the issued mask, 32-bit unsigned and saturating, or all ones
-when no option was allowed. A node that descends leaves out its quad split,
-which the walker evaluates itself. At 16x16 the 8x8 split is part of the
-returned cost.
+when no option was allowed. A node that descends keeps QT in its issued
+mask, but its cost leaves out the quad split, which the walker evaluates
+itself. At 16x16 the 8x8 split is part of the returned cost.
 
 Final costs follow these rules:
 
@@ -338,9 +339,10 @@ After the root's final cost, the walker sends two summary beats. The first
 has ``dec_kind = 1`` and the root's final cost in ``dec_data``. The second has
 ``dec_kind = 2`` and the QT choice word in ``dec_data[20:0]``. ``dec_node``
 and ``dec_mask`` are zero in both, and bit 31:21 of the second are zero. A QT
-choice bit is set for a node that descended and was not pruned. It records
-that node's own outcome, so it stays set when an ancestor is pruned later. The next
-CTU's root is issued only after the second summary beat has been loaded.
+choice bit is set for a node whose four children all finished without
+pruning it. A node cut by an ancestor's prune before then keeps its bit
+clear, and a bit already set stays set when an ancestor is pruned later. The
+next CTU's root is issued only after the second summary beat has been loaded.
 
 Cost-to-issue latency
 ~~~~~~~~~~~~~~~~~~~~~
@@ -454,11 +456,15 @@ drive both outputs directly.
 
 Both clocks must run while a reset is asserted. A register access that the
 core has already answered stays answered with its data through a core reset.
-One that the core has not yet performed is performed once the core reset ends,
-and done never rises during the core reset. A cfg reset drops the request
-level. The access is then performed once, if the core had already started
-it, or not at all, and a new request starts only once the core's done has
-fallen. For a weight write the interface description gives the exact window
+The core works on for two core_clk edges after ``core_rst_n`` falls, and an
+access that it completes there is answered. A weight write completed there
+is kept, while a configuration write completed there is then cleared with
+the rest of the configuration. From the third edge, done does not rise
+during the core reset, and an access that the core has not performed by then
+is performed once the core reset ends. A cfg reset drops the request level.
+The access is then performed once, if the core had already started it, or
+not at all, and a new request starts only once the core's done has fallen.
+For a weight write the interface description gives the exact window
 (Colliding requests, Weight write cut by a cfg reset).
 
 The configuration registers take their reset values with the core reset, so

@@ -70,7 +70,7 @@ SRAM's typical-only model and are estimates.
 | die area, outline fixed at RTL freeze | <= 48,541 um2 | 48,540.9 um2 | 48,540.9 um2 | 48,540.9 um2 | signoff goals |
 | SLVT share of cells | <= 25% | 7.4% | 8.1% (5,586 of 69,101) | same layout | scripts/slvt_share.tcl |
 | cells | about 50,000 (sign-off bar 150,000) | 60,735 logic, 68,706 in all | 60,735 logic, 69,101 in all | same layout | signoff size, scripts/slvt_share.tcl |
-| utilization of the L | 54% at RTL freeze | 53.1% | 56.1% | same layout | scripts/utilization.tcl |
+| utilization of the die L (cells, taps and SRAMs over 0.75 S^2) | 54% at RTL freeze | 53.1% | not recorded | same layout | scripts/utilization.tcl |
 | register clock-pin slew at TT | <= 60 ps | 38.8 ps | 41.9 ps | 41.9 ps | signoff clocks |
 | clock-path slew at every tree pin, SS / TT / FF | <= 80 / 60 / 80 ps | 66.2 / 50.7 / 45.7 ps | 48.6 / 41.9 / 39.7 ps | same layout | scripts/clock_tree.tcl |
 | core_clk skew at the registers, SS | | 76.1 ps | 91.1 ps (328.6 to 419.7 ps) | same layout | scripts/clock_tree.tcl |
