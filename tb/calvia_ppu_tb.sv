@@ -2129,6 +2129,184 @@ module calvia_ppu_tb;
     reg_expect(ADDR_ERROR, 32'h0, "ERROR after the reset sequence");
   endtask
 
+  // Writes raised while the front end is in reset
+  localparam int CAPTURE_WEIGHT = 0;
+  localparam int CAPTURE_THRESHOLD = 1;
+  localparam int CAPTURE_ALLOWED = 2;
+  localparam int CAPTURE_CUT = 3;
+  localparam int CAPTURE_WORDS = 10;
+
+  logic [11:0] capture_address [0:CAPTURE_WORDS-1];
+  logic [31:0] capture_known [0:CAPTURE_WORDS-1];
+  int capture_placed [0:2] = '{0, 0, 0};
+  int capture_performed = 0;
+  int capture_dropped = 0;
+
+  // cfg_clk edges since the fall of cfg_rst_n
+  int cfg_reset_edges = 0;
+
+  always @(negedge cfg_rst_n) cfg_reset_edges = 0;
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n) cfg_reset_edges++;
+  end
+
+  function automatic void raise_write(logic [11:0] address, logic [31:0] data);
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = address;
+    reg_wdata = data;
+  endfunction
+
+  function automatic void withdraw_write();
+    reg_req = 1'b0;
+    reg_we = next_random(random_cfg) % 2;
+    reg_addr = 12'(next_random(random_cfg));
+    reg_wdata = next_random(random_cfg);
+  endfunction
+
+  task automatic capture_expect(string what);
+    for (int i = 0; i < CAPTURE_WORDS; i++) reg_expect(capture_address[i], capture_known[i], what);
+  endtask
+
+  // a write raised in cfg_clk cycle `cycle_index` of a cfg reset, at `point` of that cycle
+  task automatic capture_in_reset(int target, int cycle_index, real point, real assert_offset, int iteration);
+    real start;
+    real raise_at;
+    logic [31:0] data;
+    string what;
+
+    data = ~capture_known[target] ^ (32'(iteration) << 16);
+    start = (cycle_index == 1) ? assert_offset : (cycle_index - 1) * cfg_period;
+    raise_at = start + point * (cycle_index * cfg_period - start);
+    what = $sformatf("write of %08h to %03h raised in cfg_clk cycle %0d of a cfg reset, %0.2f ns after cfg_rst_n fell",
+                     data, capture_address[target], cycle_index, raise_at - assert_offset);
+
+    @(posedge cfg_clk);
+    fork
+      begin
+        #(assert_offset);
+        cfg_reset_pulse(4);
+      end
+      begin
+        #(raise_at);
+        if (cfg_rst_n || cfg_reset_edges != cycle_index - 1) fail({what, ": request raised out of place"});
+        raise_write(capture_address[target], data);
+
+        // held over the next edge, withdrawn before the release
+        #((cycle_index + 0.4) * cfg_period - raise_at);
+        if (cfg_rst_n || cfg_reset_edges != cycle_index) fail({what, ": request withdrawn out of place"});
+        withdraw_write();
+      end
+    join
+    capture_placed[target]++;
+    capture_expect(what);
+  endtask
+
+  // A weight write raised just before the assertion, whose pins change before the first cfg_clk edge of the
+  // reset. The offsets count from the last edge before the assertion, so a negative raise offset is taken there.
+  task automatic capture_cut_write(int target, real raise_offset, real assert_offset, real change_offset, int iteration);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] other_value;
+    logic [31:0] data;
+    string what;
+
+    old_value = capture_known[CAPTURE_CUT];
+    new_value = 32'h5660_0000 + iteration;
+    other_value = ~capture_known[target] ^ (32'(iteration) << 16);
+    what = $sformatf("write of %08h to %03h raised %0.2f ns before cfg_rst_n fell, pins changed to %08h at %03h %0.2f ns after it",
+                     new_value, capture_address[CAPTURE_CUT], assert_offset - raise_offset, other_value,
+                     capture_address[target], change_offset - assert_offset);
+
+    @(posedge cfg_clk);
+    fork
+      begin
+        #(cfg_period + assert_offset);
+        cfg_reset_pulse(4);
+      end
+      begin
+        #(cfg_period + raise_offset);
+        raise_write(capture_address[CAPTURE_CUT], new_value);
+        #(change_offset - raise_offset);
+        if (cfg_rst_n || cfg_reset_edges != 0) fail({what, ": pins changed out of place"});
+        reg_addr = capture_address[target];
+        reg_wdata = other_value;
+        #(1.4 * cfg_period - change_offset);
+        withdraw_write();
+      end
+    join
+
+    // performed once or not at all
+    reg_read(capture_address[CAPTURE_CUT], data);
+    if (data !== old_value && data !== new_value)
+      fail($sformatf("%s: cut word holds %08h, neither the old %08h nor the written %08h", what, data, old_value, new_value));
+    if (data === new_value) capture_performed++;
+    else capture_dropped++;
+    capture_known[CAPTURE_CUT] = data;
+    capture_expect(what);
+  endtask
+
+  task automatic test_reset_capture();
+    real points [0:2];
+    real asserts [0:2];
+    real raises [0:3];
+    real cut_asserts [0:3];
+    real changes [0:3];
+    int iteration;
+
+    // idle registers are written only while disabled and idle
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL before writes inside a cfg reset");
+    reg_expect(ADDR_STATUS, 32'h1, "STATUS before writes inside a cfg reset");
+
+    capture_address[CAPTURE_WEIGHT] = weight_address(237, 3);
+    capture_address[CAPTURE_THRESHOLD] = ADDR_QP_THRESHOLD;
+    capture_address[CAPTURE_ALLOWED] = ADDR_ALLOWED + 5;
+    capture_address[CAPTURE_CUT] = weight_address(89, 2);
+    capture_address[4] = weight_address(89, 0);
+    capture_address[5] = weight_address(89, 1);
+    capture_address[6] = weight_address(89, 3);
+    capture_address[7] = weight_address(237, 0);
+    capture_address[8] = weight_address(237, 1);
+    capture_address[9] = weight_address(237, 2);
+    for (int i = 0; i < CAPTURE_WORDS; i++) capture_known[i] = 32'h5a00_0000 + 32'h0001_0101 * i;
+    capture_known[CAPTURE_WEIGHT] = 32'h12a5_fcbf;
+    capture_known[CAPTURE_THRESHOLD] = 32'h15 & QP_THRESHOLD_BITS;
+    capture_known[CAPTURE_ALLOWED] = 32'h2a & ALLOWED_BITS;
+    for (int i = 0; i < CAPTURE_WORDS; i++) reg_write(capture_address[i], capture_known[i]);
+    capture_expect("before writes inside a cfg reset");
+
+    // early, middle and late in each of the first three cfg_clk cycles of the reset
+    points = '{0.05, 0.5, 0.95};
+    asserts = '{0.12, 0.51, 0.86};
+    iteration = 0;
+    for (int target = CAPTURE_WEIGHT; target <= CAPTURE_ALLOWED; target++) begin
+      for (int cycle_index = 1; cycle_index <= 3; cycle_index++) begin
+        for (int point = 0; point < 3; point++) begin
+          capture_in_reset(target, cycle_index, points[point], asserts[(target + cycle_index + point) % 3] * cfg_period, iteration);
+          iteration++;
+        end
+      end
+    end
+
+    // The first write is raised before the last edge ahead of the assertion and taken there, the others after it.
+    raises = '{-0.3, 0.337, 0.04, 0.6};
+    cut_asserts = '{0.5, 0.508, 0.12, 0.8};
+    changes = '{0.76, 0.757, 0.94, 0.92};
+    for (int target = CAPTURE_WEIGHT; target <= CAPTURE_THRESHOLD; target++) begin
+      for (int timing = 0; timing < 4; timing++) begin
+        capture_cut_write(target, raises[timing] * cfg_period, cut_asserts[timing] * cfg_period, changes[timing] * cfg_period,
+                          iteration);
+        iteration++;
+      end
+    end
+
+    $display("writes inside a cfg reset: %0d to word 237, %0d to QP_THRESHOLD, %0d to ALLOWED[5], and %0d cut writes with pins changed (%0d performed, %0d dropped)",
+             capture_placed[CAPTURE_WEIGHT], capture_placed[CAPTURE_THRESHOLD], capture_placed[CAPTURE_ALLOWED],
+             capture_performed + capture_dropped, capture_performed, capture_dropped);
+    reg_expect(ADDR_ERROR, 32'h0, "ERROR after writes inside a cfg reset");
+  endtask
+
   initial begin
     int value;
     if ($value$plusargs("test=%s", test_name)) ;
@@ -2149,7 +2327,7 @@ module calvia_ppu_tb;
       "registers": begin watchdog_ns = 400000.0; test_registers(); end
       "reset_traffic": begin watchdog_ns = 400000.0; test_reset_traffic(); end
       "reset_transfer": begin watchdog_ns = 400000.0; test_reset_transfer(); end
-      "reset_wait": begin watchdog_ns = 400000.0; test_reset_wait(); end
+      "reset_wait": begin watchdog_ns = 400000.0; test_reset_wait(); test_reset_capture(); end
       default: fail({"unknown test ", test_name});
     endcase
     bench_pass();

@@ -20,10 +20,18 @@ package calvia_ppu_tb_pkg;
   localparam logic [11:0] ADDR_WEIGHT = 12'h400;
   localparam logic [11:0] ADDR_READBACK = 12'h800;
 
+  // implemented bits of the configuration registers
+  localparam logic [31:0] QP_THRESHOLD_BITS = 32'h7f;
+  localparam logic [31:0] ALLOWED_BITS = 32'h3f;
+
   localparam logic [31:0] ERROR_ACCESS = 32'h1;
   localparam logic [31:0] ERROR_COST_UNEXPECTED = 32'h2;
   localparam logic [31:0] ERROR_COST_NODE = 32'h4;
   localparam logic [31:0] ERROR_FRAMING = 32'h8;
+
+  function automatic logic [11:0] weight_address(int word, int quarter);
+    return ADDR_WEIGHT + 12'(4 * word + quarter);
+  endfunction
 
   function automatic logic [31:0] saturating_add(logic [31:0] first, logic [31:0] second);
     logic [32:0] total;
