@@ -23,7 +23,42 @@ set setup [worst_slack slow max]
 set hold [worst_slack fast min]
 puts [format "routed: setup %.1f ps at SS, hold %.1f ps at FF" $setup $hold]
 
-if {$setup >= $setup_margin && $hold >= $hold_margin} {
+# Clock-path slew
+# The tree is built to the clock-path limits of 80 ps at SS and 60 ps at
+# TT, but one driver can still end over them once routed: in F10 the one
+# BUFx12 in front of the walker's 19 register leaves gave their inputs
+# 83.7 ps at SS and 68.1 ps at TT.  TT reads about 0.8 of SS here, so a
+# clock buffer whose loads read more than 68 ps at SS is sized up.
+proc load_slew {net scene} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set vertex [lindex [$pin vertices] 0]
+    foreach transition {rise fall} {
+      set value [$vertex slew_scenes_string $transition $scene max 0 3]
+      if {[string is double -strict $value]} { set worst [expr {max($worst, $value)}] }
+    }
+  }
+  return $worst
+}
+
+set slew_target 68.0
+set slow_scene [sta::find_scene slow]
+set buffer_sizes {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set slow_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni [lrange $buffer_sizes 0 end-1]} continue
+  set slew [load_slew $net $slow_scene]
+  if {$slew > $slew_target} {
+    lappend slow_nets $net
+    puts [format "clock net %s: loads at %.1f ps at SS" [$net getName] $slew]
+  }
+}
+
+if {$setup >= $setup_margin && $hold >= $hold_margin && ![llength $slow_nets]} {
   puts "no repair needed"
 } else {
   # Fill and decap come out so that new and resized cells find room.
@@ -60,6 +95,19 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
   puts "ECO: non-default rule taken off $ndr_nets nets"
 
   global_route -start_incremental
+
+  # Clock drivers one size up at a time, on the routed wires' parasitics
+  foreach net $slow_nets {
+    set driver [[$net getFirstOutput] getInst]
+    while {[load_slew $net $slow_scene] > $slew_target} {
+      set index [lsearch $buffer_sizes [[$driver getMaster] getName]]
+      if {$index < 0 || $index == [llength $buffer_sizes] - 1} break
+      $driver swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes $index+1]]
+    }
+    puts [format "ECO: %s is %s, loads at %.1f ps at SS" [$driver getName] \
+      [[$driver getMaster] getName] [load_slew $net $slow_scene]]
+  }
+
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
 
