@@ -13,10 +13,10 @@ Outline and notch
 -----------------
 
 The die is a square of side 220.32 um without its northeast quarter
-(Calvia-PPU specification, Floorplan). The abstract of run F8, byte for
-byte the same as that of run F6, gives the square as its SIZE and obstructs
-only the L, as the same two rectangles on every layer that carries a shape
-of the block (M1 to M9 and the threshold-voltage implants):
+(Calvia-PPU specification, Floorplan). The abstract of run F10b, byte for
+byte the same as those of runs F6 and F8, gives the square as its SIZE and
+obstructs only the L, as the same two rectangles on every layer that
+carries a shape of the block (M1 to M9 and the threshold-voltage implants):
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +54,7 @@ Pins
 Every signal pin is 0.4 um deep at the die edge and as wide as its layer's
 minimum width. The pins of a group alternate between two layers. Signals
 inside the block use M1 to M7. The table is read from the abstract of run
-F8.
+F10b.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,7 @@ Supplies
 --------
 
 VDD and VSS leave the block as its M9 straps, which are its supply pins,
-20 for each net in the abstract of run F8. They are 1.6 um wide, 10.8 um
+20 for each net in the abstract of run F10b. They are 1.6 um wide, 10.8 um
 apart for each net, and the two nets alternate 5.4 um apart (the first VSS
 strap at x = 4.03 um, the first VDD strap at x = 9.43 um). The straps over
 the west half run from y = 2.15 um to 218.17 um, and those over the
@@ -127,7 +127,7 @@ onto the block's straps.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The sign-off runs of F8 take the power from the final netlist with its
+The sign-off runs of F10b take the power from the final netlist with its
 extracted parasitics at TT in the functional mode, on the activity of the
 testbench run ``+test=workload`` over its whole length (six CTUs with
 samples always valid and prompt costs, ``cfg_clk`` at 200 MHz). There is one
@@ -147,33 +147,33 @@ as an ideal supply, so the drop in the top's own grid comes on top of it.
      - 1,050 MHz (``calvia_ppu_1050``)
      - run
    * - power, whole block (estimate)
-     - 47.7 mW
-     - 48.9 mW
-     - F8
+     - 47.8 mW
+     - 49.1 mW
+     - F10b
    * - the seven SRAMs (estimate)
      - 40.8 mW, of which 19.8 mW from the SRAM's Liberty model and
        21.0 mW as 3 mW for each
      - 41.7 mW, of which 20.7 mW from the SRAM's Liberty model and
        21.0 mW as 3 mW for each
-     - F8
+     - F10b
    * - standard cells
-     - 6.9 mW, of which 3.2 mW in the clock network
-     - 7.2 mW, of which 3.4 mW in the clock network
-     - F8
+     - 7.1 mW, of which 3.4 mW in the clock network
+     - 7.4 mW, of which 3.5 mW in the clock network
+     - F10b
    * - static IR drop on VDD (estimate)
-     - 0.44% of 0.70 V (3.07 mV)
-     - 0.46% of 0.70 V (3.22 mV)
-     - F8
+     - 0.71% of 0.70 V (4.98 mV)
+     - 0.75% of 0.70 V (5.23 mV)
+     - F10b
    * - static IR drop on VSS (estimate)
-     - 0.44% of 0.70 V (3.07 mV)
-     - 0.46% of 0.70 V (3.22 mV)
-     - F8
+     - 0.64% of 0.70 V (4.50 mV)
+     - 0.67% of 0.70 V (4.72 mV)
+     - F10b
 
 The SRAM has a typical-only Liberty model, and the 3 mW for each SRAM is
 an assumption, so the power and both drops are estimates. The block's limit
 on the drop is 3%. At both grades and on both rails the worst point is the
-last clock buffer in front of SRAM ``u_s0b`` at the north edge, at
-x = 60.9 um and y = 217.9 um on VDD and 217.6 um on VSS. The Liberty timing
+BUFx24 ``clkbuf_loop_regs_1`` that drives the walker's register leaves, at
+x = 81.3 um and y = 148.8 um on VDD and 148.5 um on VSS. The Liberty timing
 models carry no power.
 
 Clocks and resets
@@ -218,10 +218,10 @@ mean arrival at the block's registers, so the top delivers each clock to the
 block's pin about that much ahead of the clock of its own registers next to
 the block.
 
-The figures below come from run F8 (routed, extracted). The mean arrival at
+The figures below come from run F10b (routed, extracted). The mean arrival at
 the registers is counted from the clock pin, as each timing model's session
 prints it. The tree path is the rising edge of ``min_clock_tree_path`` and
-``max_clock_tree_path`` in F8's models, which count the SRAM clock pins
+``max_clock_tree_path`` in F10b's models, which count the SRAM clock pins
 too.
 
 .. list-table::
@@ -233,32 +233,32 @@ too.
      - tree path, min to max (ps)
    * - ``core_clk``
      - SS
-     - 368.3
-     - 239 to 418
+     - 386.1
+     - 266 to 435
    * - ``core_clk``
      - TT
-     - 277.2
-     - 183 to 312
+     - 290.3
+     - 203 to 326
    * - ``core_clk``
      - FF
-     - 225.5
-     - 151 to 253
+     - 236.0
+     - 168 to 265
    * - ``cfg_clk``
      - SS
-     - 94.5
-     - 87 to 103
+     - 119.3
+     - 114 to 129
    * - ``cfg_clk``
      - TT
-     - 72.4
-     - 66 to 79
+     - 90.6
+     - 86 to 98
    * - ``cfg_clk``
      - FF
-     - 60.1
-     - 54 to 66
+     - 74.9
+     - 71 to 81
 
 The block's own clock check (``scripts/clock_tree.tcl``) reads 4 to 9 ps
 more for the mean, because it keeps the BUFx2 driver that the block's
-constraints put on each clock port (377.5 ps for ``core_clk`` at SS in F8).
+constraints put on each clock port (395.4 ps for ``core_clk`` at SS in F10b).
 The earliest sinks of ``core_clk`` are SRAM clock pins, so its minimum tree
 path rests partly on the SRAM's typical-only model and is an estimate.
 
@@ -343,7 +343,7 @@ functional mode the top holds ``scan_en`` and ``scan_mode`` low, and in the
 shift mode it holds both high. ``scan_mode`` also routes both reset pins
 past their synchronizers.
 
-The chains of run F8 are listed below from its chain report. In F8,
+The chains of run F10b are listed below from its chain report. In F10b,
 ``make scan-shift`` shifted through every chain of the final netlist with
 these lengths and polarities.
 
@@ -364,13 +364,13 @@ these lengths and polarities.
      - inverted
    * - 15
      - cfg_clk
-     - 83
-     - inverted
+     - 84
+     - not inverted
 
-The 16 chains hold 8,508 flops.
+The 16 chains hold 8,509 flops.
 
 The timing model is written with ``scan_en`` free, as in the block's flow, so
-that it has the arcs of both modes. In the models of run F8, ``scan_en``
+that it has the arcs of both modes. In the models of run F10b, ``scan_en``
 and ``scan_in`` have setup and hold to their clocks and ``scan_out`` a
 clock-to-output arc. ``scan_mode`` is held low in the model and has no arc.
 
@@ -379,10 +379,10 @@ Views
 
 Every view is built from the final database (``6_final.odb``) by ``make
 views``, and ``make signoff`` runs ``make views`` before its two sign-off
-runs, one for each grade. Every view in the table comes from run F8. Its
-abstract is byte-identical to the committed one, which is that of runs F4
-to F6. The release run F7, a clean ``make signoff`` of the release commit,
-rebuilt F6's final database and every committed view byte for byte.
+runs, one for each grade. Every view in the table comes from run F10b.
+Release 1.0 was signed off by run F7, a clean ``make signoff`` of the
+release commit, which rebuilt F6's final database and the views committed
+with it byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -397,67 +397,67 @@ rebuilt F6's final database and every committed view byte for byte.
      - ``6_final.gds``
      - ``make views`` (also ``make gds``)
      - all
-     - F8
+     - F10b
      - no
    * - abstract, notch free
      - ``calvia_ppu.lef``
      - ``make views``
      - all
-     - F8
+     - F10b
      - ``views/calvia_ppu.lef``, byte-identical
    * - timing model
      - ``calvia_ppu_ss.lib``
      - ``make views``
      - SS, func with ``scan_en`` free
-     - F8
-     - no, ``views/calvia_ppu_ss.lib`` is F6's
+     - F10b
+     - ``views/calvia_ppu_ss.lib``, byte-identical
    * - timing model
      - ``calvia_ppu_tt.lib``
      - ``make views``
      - TT, func with ``scan_en`` free
-     - F8
-     - no, ``views/calvia_ppu_tt.lib`` is F6's
+     - F10b
+     - ``views/calvia_ppu_tt.lib``, byte-identical
    * - timing model
      - ``calvia_ppu_ff.lib``
      - ``make views``
      - FF, func with ``scan_en`` free
-     - F8
-     - no, ``views/calvia_ppu_ff.lib`` is F6's
+     - F10b
+     - ``views/calvia_ppu_ff.lib``, byte-identical
    * - netlist without taps, fill and decap
      - ``calvia_ppu.v``
      - ``make views``
      - all
-     - F8
+     - F10b
      - no
    * - extracted parasitics
      - ``calvia_ppu_ss.spef``, ``calvia_ppu_tt.spef``, ``calvia_ppu_ff.spef``
      - ``make views``
      - SS, TT and FF
-     - F8
+     - F10b
      - no
    * - constraints
      - ``calvia_ppu_func.sdc``
      - ``make views``
      - func, 1.0 GHz
-     - F8
+     - F10b
      - no
    * - constraints
      - ``calvia_ppu_shift.sdc``
      - ``make views``
      - shift, 1.0 GHz
-     - F8
+     - F10b
      - no
    * - constraints
      - ``calvia_ppu_1050_func.sdc``
      - ``make views``
      - func, 1,050 MHz
-     - F8
+     - F10b
      - no
    * - constraints
      - ``calvia_ppu_1050_shift.sdc``
      - ``make views``
      - shift, 1,050 MHz
-     - F8
+     - F10b
      - no
 
 ``make views`` first writes ``build/calvia_ppu/6_final.gds``, the same file
@@ -482,13 +482,8 @@ sessions:
 The constraints and the timing models wait for the extraction, since both
 read its SPEF. The abstract and the three timing models are committed under
 ``views/``, so that the top can be built without the block's flow, and each
-sign-off run fails when they differ from the ones just built. The committed
-timing models are still F6's, and F8's models differ from them, so both
-sign-off runs of F8 fail on that comparison. The tree paths in the section
-on clocks are read from F8's models in its build, not from the committed
-ones. Both runs also fail the electrical check, on the fanout of the leaf
-buffers ``clkbuf_loop_leaf_5`` and ``clkbuf_loop_leaf_10`` of the walker's
-clock (35, at most 32).
+sign-off run fails when they differ from the ones just built. Both
+sign-off runs of F10b passed this comparison.
 
 The netlist leaves out the cells without a signal pin, since it serves flat
 timing and gate-level simulation of the top. The SDC files name the

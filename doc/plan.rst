@@ -718,22 +718,26 @@ read 62.1 and 61.7 ps at TT.
 Timing closure
 ~~~~~~~~~~~~~~
 
-Repair after global routing holds setup to 8 ps and hold to 10 ps of
-margin, and slew to 20% under the Liberty limit, because the routed wires
-cost F1 and F2 up to 11.6 ps of hold and took pins up to 11 ps past the
-slew limit at 10%. A hold margin of 16 ps would take about 3,000 hold
-buffers instead of 640. The rest is closed on the routed layout by the ECO
-stage (flow/eco.tcl), which reads the routing stage's extracted SPEF and
-repairs setup below zero and hold below 5 ps, since the flow's extraction
-read hold 2.4 ps better than sign-off in F2. It moves only new and resized
-cells and routes their nets again. The tree builder's double-spacing rule
-comes off the root clock nets first, because a router session that starts
-from routed wires checks the supply rails against it. In F4, without a
-fanout limit, the routed extraction missed setup by 6.7 ps and the ECO
-resized two cells. In F5 it met setup at SS (+5.9 ps) before the ECO, which
-added ten hold buffers. In F6 the routed extraction read +1.7 ps of setup,
-on the sibling-cost loop, and the ECO added two hold buffers. Sign-off read
-+1.7 ps of setup and +6.7 ps of hold.
+Repair after global routing holds setup to 8 ps and hold to 10 ps of margin,
+and slew to 20% under the Liberty limit, because the routed wires cost F1
+and F2 up to 11.6 ps of hold and took pins up to 11 ps past the slew limit
+at 10%. A hold margin of 16 ps would take about 3,000 hold buffers instead
+of 640. The rest is closed on the routed layout by the ECO stage
+(flow/eco.tcl), which reads the routing stage's extracted SPEF and repairs
+setup below zero and hold below 5 ps, since the flow's extraction read hold
+2.4 ps better than sign-off in F2. It moves only new and resized cells and
+routes their nets again, and when a router session ends with violations, the
+nets that its report names are taken up and routed in a new session, up to
+three in all. It also sizes up a clock buffer whose loads read over 68 ps at
+SS on the routed parasitics, because TT reads about 0.8 of SS on this tree
+and is held to 60 ps. The tree builder's double-spacing rule comes off the
+root clock nets first, because a router session that starts from routed
+wires checks the supply rails against it. In F4, without a fanout limit, the
+routed extraction missed setup by 6.7 ps and the ECO resized two cells. In
+F5 it met setup at SS (+5.9 ps) before the ECO, which added ten hold
+buffers. In F6 the routed extraction read +1.7 ps of setup, on the
+sibling-cost loop, and the ECO added two hold buffers. Sign-off read +1.7 ps
+of setup and +6.7 ps of hold.
 
 The 1,050 MHz grade takes 48 ps from every path in one core period.
 Release 1.0's layout, timed at 952 ps (run T1), missed by 46.3 ps on the
@@ -745,9 +749,9 @@ in run Q6, against +7.1 ps at 1,000 ps in release 1.0). The loop needs its
 clock as well. Without derates it met by 22.9 ps at 952 ps in T1, but the
 derates on 520 ps of clock path that its two registers did not share took
 most of that. With the loop buffer (Clock tree) the credit covers all but
-about 170 ps of their clock paths. In candidate run F8 the loop met by
-20.7 ps at 952 ps on the routed layout, setup by 12.3 ps and hold by
-4.7 ps at sign-off, and at 1.0 GHz setup by 60.3 ps.
+about 170 ps of their clock paths. In run F10b the loop met by 25.0 ps
+at 952 ps on the routed layout, setup by 23.0 ps and hold by 1.9 ps
+at sign-off, and at 1.0 GHz setup by 71.0 ps.
 
 Power grid
 ----------

@@ -322,8 +322,67 @@ the fix.
      -
      - 0 router violations; no judged DRC marker
      - 9,396 (final)
+   * - F9
+     - ``6ac5bd8`` (frozen)
+     - routed and ECO (make signoff of ``2c569d9`` from Q6's placement,
+       continued with ``7afaccf``); ECO route ended with 7 shorts
+     - +15.9
+     - 0
+     - +4.5
+     -
+     - 7 shorts after the ECO's 20 passes
+     -
+   * - F10
+     - ``90a0863``
+     - placement
+     - +19.4
+     - 0
+     - -0.1
+     - 0.193 (global placement)
+     - not run
+     - 9,144
+   * - F10
+     - ``90a0863``
+     - clock tree
+     - +6.1
+     - 0
+     - +5.0
+     -
+     - not run
+     - 9,493
+   * - F10
+     - ``90a0863``
+     - global route
+     - +0.9
+     - 0
+     - +8.7
+     - no congestion report written
+     - not run
+     - 9,571
+   * - F10
+     - ``90a0863``
+     - routed, ECO, sign-off at both grades (make signoff of ``5f83054``);
+       own clock-tree check failed, sign-off runs stopped in mutants
+     - +22.9 (final, flow extraction)
+     - 0
+     - +5.0
+     -
+     - 0 router violations; no judged DRC marker
+     - 9,572 (final)
+   * - F10b
+     - ``90a0863``
+     - F10's routed database, ECO with clock-buffer sizing, sign-off at
+       both grades (make signoff of ``ca08eb2``)
+     - +23.0 (952 ps), +71.0 (1,000 ps)
+     - 0
+     - +1.9
+     -
+     - 0 router violations; no judged DRC marker
+     - 9,572 (final)
 
-Records: `speed grade 1,050 MHz <2026-12-26-speed-grade.rst>`_ (T1, Q6 to Q8, F8),
+Records: `register port in a cfg reset, and candidate F10
+<2026-12-27-register-port.rst>`_ (F10, F10b),
+`speed grade 1,050 MHz <2026-12-26-speed-grade.rst>`_ (T1, Q6 to Q8, F8, F9),
 `release run <2026-12-26-release.rst>`_ (F7),
 `clock nets split in passes, and the release candidate
 <2026-12-26-release-candidate.rst>`_ (Q5, F6, F7),
