@@ -379,8 +379,22 @@ the fix.
      -
      - 0 router violations; no judged DRC marker
      - 9,572 (final)
+   * - F11
+     - ``90a0863``
+     - release run: make signoff of ``22e4e99`` from a clean clone and an
+       empty build folder (PASS at 1.0 GHz; at 1,050 MHz the routing check
+       lost a router session to the kernel for lack of memory), then make
+       release (stopped unfinished); routed, ECO and final databases byte-identical
+       to F10's and F10b's
+     - +23.0 (952 ps), +71.0 (1,000 ps)
+     - 0
+     - +1.9
+     - 0.193 (global placement)
+     - 0 router violations; no judged DRC marker
+     - 9,572 (final)
 
-Records: `register port in a cfg reset, and candidate F10
+Records: `release run of release 1.1 <2026-12-27-release-1-1.rst>`_ (F11),
+`register port in a cfg reset, and candidate F10
 <2026-12-27-register-port.rst>`_ (F10, F10b),
 `speed grade 1,050 MHz <2026-12-26-speed-grade.rst>`_ (T1, Q6 to Q8, F8, F9),
 `release run <2026-12-26-release.rst>`_ (F7),

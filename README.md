@@ -1,35 +1,37 @@
 # Calvia-PPU
 
-Calvia-PPU is the VVC multi-type-tree split predictor of an encoder core. For
-each 128x128 luma CTU it computes 8x8 block features, aggregates them into
-statistics for the 85 quadtree nodes from 16x16 to 128x128, runs a small INT8
-network per node to choose which binary and ternary splits the RDO engine
-evaluates, and then walks the tree with the RDO engine, pruning siblings as
-soon as their running cost reaches the parent's cost. It is one flat ASAP7
-hard macro, `calvia_ppu`, on an L-shaped outline, with seven 256x128 SRAMs.
+Calvia-PPU is the VVC multi-type-tree split predictor of an encoder core.
+For each 128x128 luma CTU it computes 8x8 block features, aggregates them
+into statistics for the 85 quadtree nodes from 16x16 to 128x128, runs a
+small INT8 network per node to choose which binary and ternary splits the
+RDO engine evaluates, and then walks the tree with the RDO engine, pruning
+siblings as soon as their running cost reaches the parent's cost. It is one
+flat ASAP7 hard macro, `calvia_ppu`, on an L-shaped outline, with seven
+256x128 SRAMs.
 
 The block comes in two speed grades on one layout: 1.0 GHz (core_clk
 period 1.000 ns) and 1,050 MHz (0.952 ns), with every other target the
-same. The layout is closed at 0.952 ns, and `make signoff` signs it off
-under both sets of limits (`signoff/calvia_ppu.toml` and
+same. The layout is closed at 0.952 ns, and `make signoff` judges it under
+both sets of limits (`signoff/calvia_ppu.toml` and
 `signoff/calvia_ppu_1050.toml`).
 
 ![final layout](runs/final.png)
 
-The picture is the final database of run F10b (runs/README.rst), without
-filler and decap: the SRAMs in grey, cells by threshold voltage (LVT blue,
-RVT green, SLVT red), the notch in the northeast, pins in magenta.
+The picture is the final database of run F10b (runs/README.rst), which
+run F11 rebuilt byte for byte, without filler and decap: the SRAMs in grey,
+cells by threshold voltage (LVT blue, RVT green, SLVT red), the notch in
+the northeast, pins in magenta.
 
-**Status: release 1.1 passes sign-off at both grades on a reused build;
-its clean release run is still to come.** Run F10b, `make signoff` of
-commit `ca08eb2`, ended `SIGNOFF PASS calvia_ppu: 29 passed` and
-`SIGNOFF PASS calvia_ppu_1050: 29 passed`, and every project check passed.
-F10b's stages up to detailed routing were built from a clean clone of
-`90a0863` into an empty build folder and reused, since no input of theirs
-changed; the ECO stage and everything after it were run by that
-`make signoff`. A `make signoff` of the release commit from an empty build
-folder and `make release` have not been run. Release 1.0 (commit
-`7daa54a`, run F7) is signed off at 1.0 GHz.
+**Status: release 1.1 is signed off at 1.0 GHz.** Run F11, `make signoff` of
+commit `22e4e99` from a clean clone with an empty build folder, ended
+`SIGNOFF PASS calvia_ppu: 29 passed`, and every project check passed. Its
+1,050 MHz run ended `SIGNOFF FAIL calvia_ppu_1050 (not signed off): 28
+passed; failed: routing`: the kernel killed one router session of the
+routing check when the host ran out of memory, with the release runs started
+beside it (runs/2026-12-27-release-1-1.rst). Every other check of that run
+passed, and F10b's run on the same final database had passed the routing
+check. `make release` on the same build was stopped before it ended and has
+no verdict. Release 1.0 (commit `7daa54a`, run F7) is signed off at 1.0 GHz.
 
 ## RTL
 
@@ -45,15 +47,17 @@ from run F2 on.
 
 ## Targets and measured results
 
-Each grade's column comes from run F10b (runs/2026-12-27-register-port.rst):
-the sign-off run under that grade's configuration (build/signoff/calvia_ppu
-and build/signoff/calvia_ppu_1050) or, where named, the project's own checks
-on F10b's final database with its extracted SPEF. The release 1.0 column is
-run F7 (runs/2026-12-26-release.rst), the layout of the RTL before the
-register port's change. Power and IR drop rest on the SRAM's typical-only
-model and are estimates.
+Each grade's column comes from run F11 (runs/2026-12-27-release-1-1.rst),
+the clean release run of release 1.1: the sign-off run under that grade's
+configuration (build/signoff/calvia_ppu and build/signoff/calvia_ppu_1050)
+or, where named, the project's own checks on F11's final database with its
+extracted SPEF. F11's final database is byte-identical to that of run F10b
+(runs/2026-12-27-register-port.rst), and every figure below equals F10b's.
+The release 1.0 column is run F7 (runs/2026-12-26-release.rst), the layout
+of the RTL before the register port's change. Power and IR drop rest on the
+SRAM's typical-only model and are estimates.
 
-| target | limit | release 1.0, F7, 1.0 GHz | F10b, 1.0 GHz | F10b, 1,050 MHz | source |
+| target | limit | release 1.0, F7, 1.0 GHz | F11, 1.0 GHz | F11, 1,050 MHz | source |
 | --- | --- | --- | --- | --- | --- |
 | setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | >= 0 ps | +1.7 ps | +71.0 ps | +23.0 ps | signoff slack |
 | hold at FF, 10 ps uncertainty | >= 0 ps | +6.7 ps | +1.9 ps | +1.9 ps | signoff slack |
@@ -74,7 +78,7 @@ model and are estimates.
 | mutants, all and control | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | signoff mutants |
 | fanout at every pin | <= 32 | pass | pass | pass | signoff electrical |
 | scan shift through all 16 chains | no broken or inverted bit | pass | pass, 8,509 flops | same layout | scripts/scan_shift.py |
-| router violations, DRC, LVS | clean | 0; no judged marker in 106 of 529 windows; no short or open | 0; no judged marker in 106 of 529 windows; no short or open | the same | signoff routing, drc, lvs |
+| router violations, DRC, LVS | clean | 0; no judged marker in 106 of 529 windows; no short or open | 0; no judged marker in 106 of 529 windows; no short or open | routing check killed for lack of memory (5 of 6 items passed); DRC and LVS as at 1.0 GHz | signoff routing, drc, lvs |
 
 ## Build and test
 
@@ -164,13 +168,20 @@ was made against the current lock.
 ## Release 1.1
 
 Release 1.1 is the RTL of commit `90a0863` on one layout closed at 952 ps,
-in the 1.0 GHz and the 1,050 MHz grade. Its layout is run F10b, and its
-LEF abstract and Liberty views under views/ are F10b's. F10b's `make signoff` of commit `ca08eb2` ended
-`SIGNOFF PASS` under both configurations (29 passed each) with every
-project check passing, on a build whose stages up to detailed routing came
-from a clean clone of `90a0863` (runs/2026-12-27-register-port.rst). The
-clean release run, a `make signoff` of the release commit from an empty
-build folder followed by `make release`, has not been run.
+in the 1.0 GHz and the 1,050 MHz grade, and its release commit is
+`22e4e99`. Its clean release run is F11
+(runs/2026-12-27-release-1-1.rst): `make signoff` of `22e4e99` from a
+clean clone with an empty build folder, then `make release` on the same
+build. Verdicts:
+
+    make signoff:   SIGNOFF PASS calvia_ppu: 29 passed
+                    SIGNOFF FAIL calvia_ppu_1050: 28 passed; failed: routing
+                    (a router session killed for lack of memory)
+    make release:   stopped before it ended; no verdict
+
+F11 rebuilt the layout of run F10b byte for byte (its GDS differs only in
+its date fields), and the LEF abstract and Liberty views that it built
+equal those under views/, which are F10b's.
 
 No ECO script or patch outside the flow's own ECO stage was made for
 either release, so none is kept outside the build.
@@ -215,51 +226,60 @@ requirements and describe these views.
   coverage 100% of lines and branches with two reasoned exclusions
   (signoff/coverage.toml); four-state simulation of the control outputs
   after reset passes (scripts/four_state.sh).
-- Scan: sixteen chains stitched by location after global placement, chains 0
-  to 14 on core_clk and 15 on cfg_clk, synchronizer pairs kept in order;
-  the shift simulation passes on F10b's final netlist (scripts/scan_shift.py).
+- Scan: sixteen chains stitched by location after global placement, chains
+  0 to 14 on core_clk and 15 on cfg_clk, synchronizer pairs kept in order;
+  the shift simulation passes on F11's final netlist
+  (scripts/scan_shift.py).
 - Floorplan on the outline fixed at RTL freeze (S = 220.32 um), pins on
-  routing tracks; the floorplan check passes on F10b's final database and,
+  routing tracks; the floorplan check passes on F11's final database and,
   in CI, on the placed one, and fails on F1's outline. The outline stands
-  in the limits as a goal on die area, which F10b meets.
-- Routing: F10's detailed route converged to no violation in 58 minutes on
-  12 threads. The ECO stage routes again the nets that the router's report
-  names when a session ends with violations (up to three sessions), and
-  F10b's ECO route ended clean in its first session.
+  in the limits as a goal on die area, which F11 meets.
+- Routing: the detailed route of F10, which F11 repeated byte for byte,
+  converged to no violation on 12 threads (58 minutes in F10, 85 in F11 on
+  a slower host). The ECO stage routes again the nets that the router's
+  report names when a session ends with violations (up to three sessions),
+  and F11's ECO route ended clean in its first session.
 - Timing at 952 ps: synthesis and every repair work to 952 ps, and the
   walker's clock gates and registers hang on one loop buffer, so the loop's
-  two registers share their clock path down to it. In F10b the loop meets by 25.0 ps at 952 ps and by
-  73.0 ps at 1.0 GHz (scripts/loop_path.tcl), and sign-off reads setup
-  +23.0 ps at 952 ps and +71.0 ps at 1.0 GHz, and hold +1.9 ps at FF.
+  two registers share their clock path down to it. In F11 the loop meets
+  by 25.0 ps at 952 ps and by 73.0 ps at 1.0 GHz (scripts/loop_path.tcl),
+  and sign-off reads setup +23.0 ps at 952 ps and +71.0 ps at 1.0 GHz,
+  and hold +1.9 ps at FF.
 - Clock tree: the ECO stage sizes up a clock buffer whose loads read over
-  68 ps at SS on the routed parasitics (in F10b the driver of the walker's
-  19 register leaves, to BUFx24). F10b's worst clock-path slew is 62.2 ps at SS,
-  54.7 ps at TT and 52.4 ps at FF, register clock pins reach 36.1 ps at
-  TT, port registers lie within 32.6 ps of the mean arrival, and the skew
-  at the registers is 86.9 ps at SS.
-- Sign-off: F10b, `make signoff` of `ca08eb2` on the reused build
-  described in the status, ended `SIGNOFF PASS calvia_ppu: 29 passed` and
-  `SIGNOFF PASS calvia_ppu_1050: 29 passed` with every project check
-  passing, and wrote both configurations' figures to runs/signoff.csv.
-  The kit has no antenna rules.
+  68 ps at SS on the routed parasitics (in F11 the driver of the walker's
+  19 register leaves, to BUFx24). F11's worst clock-path slew is 62.2 ps
+  at SS, 54.7 ps at TT and 52.4 ps at FF, register clock pins reach
+  36.1 ps at TT, port registers lie within 32.6 ps of the mean arrival,
+  and the skew at the registers is 86.9 ps at SS.
+- Sign-off at 1.0 GHz: F11, `make signoff` of `22e4e99` from a clean
+  clone with an empty build folder, ended `SIGNOFF PASS calvia_ppu: 29
+  passed` with every project check passing, and its two sign-off runs
+  wrote the same figures to runs/signoff.csv as F10b's. The kit has no
+  antenna rules.
 - Speed grade constraints: the functional constraints take the core
   period from `CORE_PERIOD`, so the bounds between the clocks, the reset
   pins and the functional-mode scan ports follow the grade, and the
   configurations budget the scan ports as 50% of the period.
 - CI: `make ci` runs its parts side by side, the 1,050 MHz bench and early
-  run included. CI of the landing of commit `0f63a34` passed in 1,200 s
-  (20.0 minutes), at the aim of 20.
+  run included, and passes.
 
 ## Open
 
-- Release 1.1 has no clean release run: a `make signoff` of the release
-  commit from an empty build folder, and `make release` on its build.
-  F10b's passing `make signoff` reused stages up to detailed routing built
-  at `90a0863`.
+- Sign-off at 1,050 MHz in a clean release run: F11's `make signoff` ran
+  that grade's sign-off run beside three others, and the kernel killed one
+  of its routing check's router sessions for lack of memory (28 passed;
+  failed: routing). `make release` on F11's build was stopped before it
+  ended, so release 1.1 has no `--release` verdict at either grade.
+- CI time: the landing of commit `22e4e99` passed CI in 1,610 s (26.8
+  minutes), over the aim of 20 minutes; the landing of `0f63a34` took
+  1,200 s. What took the time on the CI host was not recorded.
 - The loop's two registers sit below different gated trees under the loop
-  buffer, so their nominal clock arrivals still differ (27.8 ps in F8).
-- The DRC deck runs on its sample of 106 of 529 windows, in the release
-  run too, not on the whole die.
+  buffer, so their nominal clock arrivals still differ: below the loop
+  buffer the launch register's path takes 97.2 ps and the capture
+  register's 81.0 ps at SS, 16.2 ps apart, in F11 at 952 ps
+  (scripts/path_classes.tcl, loop path without derates; 27.8 ps in F8).
+- The DRC deck runs on its sample of 106 of 529 windows in every sign-off
+  run, not on the whole die.
 - The four mutants that change no output survive (tb/README.rst).
 - The clock tree stage builds the walker's register leaves behind one
   buffer, which the ECO stage then sizes up. A tree stage that splits that
