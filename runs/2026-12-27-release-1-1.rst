@@ -39,10 +39,15 @@ periods (worst slew 62.2, 54.7 and 52.4 ps, core_clk skew 86.9 ps at SS).
 The two sign-off runs wrote the same figures as F10b's, so
 runs/signoff.csv is unchanged.
 
-``make release``, started the second time at 4 threads a run, was
-stopped before it ended, with 24 checks passed under each configuration
-and none failed, so it has no verdict. Its 1,050 MHz run had passed the
-routing check (6 of 6 items).
+``make release``, started the second time at 4 threads a run, ended in
+93 minutes::
+
+    SIGNOFF PASS calvia_ppu: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS calvia_ppu_1050: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its 1,050 MHz run passed the routing check (6 of 6 items) with every other
+check, on the same build as ``make signoff``, and the record check of each
+run passed (17 of 17 items) against runs/signoff.csv.
 
 Same layout as F10b
 -------------------
@@ -107,9 +112,10 @@ the same work that took 10 h 18 min in F10.
    * - checks and sign-off runs
      - 65 (the release runs beside them for 44 of those)
      - F10b: 80
-   * - ``make release`` (4 threads a run)
-     - stopped unfinished after 60 minutes
-     - F7: 48
+   * - ``make release`` (4 threads a run, started again after ``make
+       signoff``'s routing checks)
+     - 93, 15 of them beside ``make signoff``
+     - F7: 48, beside the sign-off run
 
 Figures
 -------

@@ -30,8 +30,9 @@ passed; failed: routing`: the kernel killed one router session of the
 routing check when the host ran out of memory, with the release runs started
 beside it (runs/2026-12-27-release-1-1.rst). Every other check of that run
 passed, and F10b's run on the same final database had passed the routing
-check. `make release` on the same build was stopped before it ended and has
-no verdict. Release 1.0 (commit `7daa54a`, run F7) is signed off at 1.0 GHz.
+check. `make release` on the same build then ended `SIGNOFF PASS` under both
+configurations (30 passed each), the routing check included. Release 1.0
+(commit `7daa54a`, run F7) is signed off at 1.0 GHz.
 
 ## RTL
 
@@ -78,7 +79,7 @@ SRAM's typical-only model and are estimates.
 | mutants, all and control | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | 26 of 30, 20 of 20 | signoff mutants |
 | fanout at every pin | <= 32 | pass | pass | pass | signoff electrical |
 | scan shift through all 16 chains | no broken or inverted bit | pass | pass, 8,509 flops | same layout | scripts/scan_shift.py |
-| router violations, DRC, LVS | clean | 0; no judged marker in 106 of 529 windows; no short or open | 0; no judged marker in 106 of 529 windows; no short or open | routing check killed for lack of memory (5 of 6 items passed); DRC and LVS as at 1.0 GHz | signoff routing, drc, lvs |
+| router violations, DRC, LVS | clean | 0; no judged marker in 106 of 529 windows; no short or open | 0; no judged marker in 106 of 529 windows; no short or open | the same (release run; the `make signoff` run's routing check was killed for lack of memory) | signoff routing, drc, lvs |
 
 ## Build and test
 
@@ -177,7 +178,8 @@ build. Verdicts:
     make signoff:   SIGNOFF PASS calvia_ppu: 29 passed
                     SIGNOFF FAIL calvia_ppu_1050: 28 passed; failed: routing
                     (a router session killed for lack of memory)
-    make release:   stopped before it ended; no verdict
+    make release:   SIGNOFF PASS calvia_ppu: 30 passed
+                    SIGNOFF PASS calvia_ppu_1050: 30 passed
 
 F11 rebuilt the layout of run F10b byte for byte (its GDS differs only in
 its date fields), and the LEF abstract and Liberty views that it built
@@ -254,8 +256,11 @@ requirements and describe these views.
 - Sign-off at 1.0 GHz: F11, `make signoff` of `22e4e99` from a clean
   clone with an empty build folder, ended `SIGNOFF PASS calvia_ppu: 29
   passed` with every project check passing, and its two sign-off runs
-  wrote the same figures to runs/signoff.csv as F10b's. The kit has no
-  antenna rules.
+  wrote the same figures to runs/signoff.csv as F10b's.
+- Release run: `make release` on F11's build ended `SIGNOFF PASS
+  calvia_ppu: 30 passed` and `SIGNOFF PASS calvia_ppu_1050: 30 passed`,
+  its record check finding both grades' figures within the bounds of
+  runs/signoff.csv. The kit has no antenna rules.
 - Speed grade constraints: the functional constraints take the core
   period from `CORE_PERIOD`, so the bounds between the clocks, the reset
   pins and the functional-mode scan ports follow the grade, and the
@@ -265,11 +270,12 @@ requirements and describe these views.
 
 ## Open
 
-- Sign-off at 1,050 MHz in a clean release run: F11's `make signoff` ran
-  that grade's sign-off run beside three others, and the kernel killed one
-  of its routing check's router sessions for lack of memory (28 passed;
-  failed: routing). `make release` on F11's build was stopped before it
-  ended, so release 1.1 has no `--release` verdict at either grade.
+- Sign-off at 1,050 MHz in `make signoff`: F11's `make signoff` ran that
+  grade's sign-off run beside three others, and the kernel killed one of
+  its routing check's router sessions for lack of memory (28 passed;
+  failed: routing). `make release` on the same build then passed that
+  grade with 30 checks, the routing check included, but no `make signoff`
+  of the grade has passed from a clean checkout.
 - CI time: the landing of commit `22e4e99` passed CI in 1,610 s (26.8
   minutes), over the aim of 20 minutes; the landing of `0f63a34` took
   1,200 s. What took the time on the CI host was not recorded.
